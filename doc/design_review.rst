@@ -1,0 +1,189 @@
+Design review
+=============
+
+The plan was reviewed before any design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults they could show. A second round of cases followed on the same
+plan. Each row gives the failing case, its severity, the fix that the design
+now carries (or why there is none) and the test or run that covers it. No
+requirement was eased.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - Point-sampled footprints all need sector 0 of different lines, so one
+       macro takes every return. A return held in a register marks its line
+       complete, and the output reads that word before the held write lands
+       and emits old data.
+     - serious
+     - Writes win. A return is written in the cycle after capture and its
+       returned bit is set in that same cycle. The output reads ahead into a
+       short queue in cycles when the macro is free.
+     - ``sharing`` run
+   * - 2
+     - Two 2x2 footprints eight requests apart need sectors 0 and 1 of one
+       line. The second shares the first's entry, the entry's mask becomes
+       {0, 1} and each use emits both sectors.
+     - serious
+     - Each order slot carries its own 4-bit mask. The entry keeps the union
+       only for fetching.
+     - ``sharing`` run
+   * - 3
+     - A 300 x 20 texel copy of 4-byte texels at x = 5 straddles at every
+       strip edge. If slice s+1 held its walk for slice s's record, each hop
+       would cost 7 to 8 cycles and the rate would fall to 0.79.
+     - serious
+     - The receiving slice allocates and fetches its own part at once. The
+       record merges into the live entry, and only the order slot waits.
+     - ``straddle`` run
+   * - 4
+     - A copy 1024 bytes wide and 64 rows high from byte 16 has 16 strips.
+       Slice 7's records for strip 8 wait for slice 0, which is still on
+       strip 0, and the ring deadlocks at 16 line rows.
+     - serious
+     - Requests are dealt in bands of at most 8 line rows, and each receive
+       queue holds 8 records. The ring model checks it, and finds the
+       deadlock when either rule is dropped.
+     - ring model; ``straddle`` run
+   * - 5
+     - Two core resets close together let an old return carrying epoch 0 be
+       taken for a new line.
+     - serious
+     - No epoch bit. The cluster's reset also clears the memory system's
+       returns, which the integration notes state. The return's ninth bit is
+       the memory error flag.
+     - ``core_reset`` run
+   * - 6
+     - Shifting a 0 through a reset synchronizer resets the rest of the chain.
+     - serious
+     - Reset synchronizers are the only asynchronously reset registers, stay
+       out of the chains, and follow the reset pin while ``scan_en`` is high.
+     - scan shift simulation (``make scan-sim``), every chain of both
+       levels
+   * - 7
+     - A core reset in the middle of a commit leaves a half-built table that
+       stays committed, and a request during a re-commit mixes old and new
+       table entries.
+     - serious
+     - A core reset clears descriptors and tables. A commit holds
+       ``req_ready`` low, drains the lookup, walks and acknowledges at the
+       end. A request to an uncommitted descriptor is rejected.
+     - ``commit`` run; ``core_reset`` run
+   * - 8
+     - ``rd7_data`` launches about 740 ps after the ``clk`` pin, so a budget
+       counted from the pin cannot be met.
+     - serious
+     - Every port delay counts from the mean clock arrival at the registers,
+       and slice budgets are corrected by each tap's arrival.
+     - sign-off timing at the top and flat timing (top runs 07 and 08);
+       setup at SS is still open
+   * - 9
+     - With a registered reset handed to the slices, their valid and ready
+       outputs keep transferring two edges into reset, and a gated register
+       misses the synchronous reset.
+     - moderate
+     - Each level has its own synchronizer. Every valid and ready output is
+       forced low as the reset asserts, and every clock gate is open in
+       reset.
+     - ``core_reset`` run
+   * - 10
+     - A 1-row level uses only two macros, each read and written on every
+       other sector, which caps the rate near 0.82.
+     - moderate
+     - Writes win and the output reads ahead. The specification states 750
+       sectors per 1000 cycles for two-macro streams.
+     - ``two_macro`` run
+   * - 11
+     - The slice's own cycles count inside the round trip, so 64 entries keep
+       the rate only up to about 250 cycles, not 255.
+     - moderate
+     - Fixed by the second round's case 6 below.
+     - ``workload`` run
+   * - 12
+     - Pin to tap is about 440 ps in RVT, and a slice's tree 200 to 270 ps,
+       which passes the 600 ps insertion limit.
+     - moderate
+     - LVT clock buffers, with at most 380 ps to the taps and 200 ps inside a
+       slice.
+     - tap report (top run 05): 424.5 ps from the pin to the taps, still
+       open
+   * - 13
+     - Top registers clocked at the pair point arrive about 93 ps before the
+       slice taps.
+     - moderate
+     - Four more taps, one at each column point, at the depth of the slice
+       taps.
+     - tap report (top run 05): twelve taps within 3.6 ps at SS
+   * - 14
+     - The macro's signal pins lie on a 46.8 um edge, not a short edge.
+     - minor
+     - The west macro column is mirrored so that both columns face the logic.
+     - floorplan check (``make check-slice``)
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - A commit that waits for an empty lookup never starts under one request
+       every cycle, and ``reg_ack`` never comes.
+     - serious
+     - The commit lowers ``req_ready`` first, drains the requests already
+       taken, walks and acknowledges. It never waits for traffic to stop.
+     - ``commit`` run
+   * - 2
+     - Five identical requests over bytes 16 to 95 of one line row. Slice 0
+       runs ahead and its record for request 5 matches request 1's live
+       entry by address. Request 5's slot then waits for a record that is
+       gone.
+     - serious
+     - Records pair with ``merge_in`` slots strictly in order, never by
+       address. The address is compared only to report a mismatch.
+     - ring model; ``sharing`` run
+   * - 3
+     - With one level shorter than its block, the array stride rounds to the
+       shrunk level-0 block (512 bytes) or the descriptor's (16384 bytes).
+     - moderate
+     - The stride rounds to the descriptor's block code as written. The
+       Interface specification works this surface as its example.
+     - ``regs`` and ``random_array`` runs
+   * - 4
+     - Software rewrites a committed descriptor's base field by field, and a
+       request in between mixes the new base with the old offsets.
+     - serious
+     - Fields are written into one staging descriptor, which a commit copies
+       while the lookup is drained.
+     - ``commit`` run
+   * - 5
+     - After a ``cfg_clk`` reset alone, the core finishes the old commit and
+       its acknowledge completes a new write that was never performed.
+     - serious
+     - The core shows ``busy`` and ``done`` back to ``cfg_clk``. After a
+       reset the port takes a new access only when both are low.
+     - ``cfg_reset`` run
+   * - 6
+     - At a round trip of 255 cycles each entry is held 265 cycles, so 64
+       entries give only 966 sectors per 1000 cycles, and a benchmark at 248
+       cycles hides it.
+     - serious
+     - The tracker builds ``TRACKED_LINES + 4`` entries (62 at the chosen 58). The
+       sustained workload runs at a round trip of ``4 * TRACKED_LINES - 1``.
+     - ``workload`` run

@@ -1,0 +1,278 @@
+Silica-AGU design plan
+======================
+
+Silica-AGU is the block-linear texture and copy address generator of a GPU
+cluster. It is built in ASAP7 at 1.1 GHz as a top level, ``agu_top``, that
+holds a register port, a level-table builder, a router and eight identical
+hardened slices, ``agu_slice`` (``u_slice0`` to ``u_slice7``), each with four
+64x256 SRAM macros. The function and everything seen at the ports is in the
+Interface specification. This plan gives the units, the pipelines, the
+floorplan and the clocking.
+
+
+Top level
+---------
+
+Register port (``agu_reg_port``)
+   The ``cfg_clk`` side holds one access at a time. It captures ``reg_we``,
+   ``reg_addr`` and ``reg_wdata`` into registers without reset and raises a
+   request level, which crosses into ``clk`` through ``agu_sync``. The core side
+   copies the captured fields when the synchronized request rises, so they are
+   stable for at least two ``clk`` cycles before use. The core side shows two
+   levels back to ``cfg_clk``: ``busy`` from taking an access until the request
+   falls again, and ``done`` once the access is finished. The ``cfg_clk`` side
+   completes an access on ``done``, and takes a new one only while both
+   synchronized levels are low. After a ``cfg_clk`` reset this keeps an old
+   acknowledge from completing a new access.
+
+Level-table builder (``agu_level_table``)
+   Eight descriptors and their tables of 15 levels (offset, width in GOBs,
+   block code) plus the array stride. A commit walks one level per cycle (two
+   if the size product needs it), so a walk of 15 levels takes at most 32
+   cycles. The table is read at edges 1 and 2 of the request pipeline.
+
+Router (``agu_router``)
+   Checks and clips the request, computes the level base (base plus layer times
+   stride plus level offset), cuts bands and strips, and deals strips to the
+   eight slices through one output register and one spine register on each
+   140-bit bus. It emits at most one strip per cycle.
+
+Request latency, from the request's transfer (edge 0) to the first read's
+register (edge N):
+
+====  =======================================================================
+edge  stage
+====  =======================================================================
+1     level-table read, descriptor and level select, layer x stride partial
+      products
+2     level-table read completes, stride product completes, checks
+3     level base add, first strip cut
+4     router output register
+5     spine register
+6     slice input register (the strip queue is bypassed when empty)
+7     iterator: first line
+8     block row times width in GOBs
+9     add, GOB offset and swizzle: line address
+10    tracker compare and allocate
+11    read register (``rd_valid``)
+====  =======================================================================
+
+One cycle is spare. It goes to the tracker or the address add, whichever the
+first placed timing shows short.
+
+
+Slice pipeline
+--------------
+
+A slice walks its strips one line at a time, allocates each line in the
+tracker, issues one read per needed sector, writes the returns into the four
+macros (sector ``k`` into macro ``k``, at the word of the line's entry) and
+emits the sectors in order from an order queue.
+
+Strip queue (``agu_strip_queue``)
+   Two strips, bypassed when empty.
+
+Sector iterator (``agu_sector_iter``)
+   Produces one line use per cycle: line row, line column, the 4-bit mask of
+   the sectors that the strip needs of the line, and its kind. The kind is
+   ``plain``, ``merge_in`` (first line of a strip with ``merge_in``, allocated
+   and later completed by a ring record) or ``merge_out`` (last line of a strip
+   with ``merge_out``, sent as a ring record and not allocated).
+
+Address pipeline (``agu_addr_pipe``)
+   Two stages: block row times width in GOBs, then the add, the GOB offset and
+   the swizzle, giving the 38-bit line address.
+
+Line tracker (``agu_line_tracker``)
+   ``TRACKED_LINES + 4`` entries, each holding valid, the line address, the
+   needed mask (the union over its uses), the returned mask and a use count.
+   In one cycle it compares a line address with every valid entry and then
+   either adds the use to the matching entry or allocates the lowest free
+   entry. The same cycle's next state also takes a ring record's sectors, the
+   returned bit of the return being written, and the release of a use by the
+   output sequencer, so back-to-back updates to one entry always see each
+   other. An entry is freed when its use count reaches zero. Since a use
+   releases its entry only after all of its sectors were written, all reads of
+   a freed entry have returned. A lookup stalls when no entry is free, the
+   order queue is full or the read queue has no room for four reads.
+
+Ring merge (``agu_ring_merge``)
+   A ``merge_out`` use becomes a record to the next slice. Incoming records
+   wait in an 8-record queue. The head record merges into the oldest
+   ``merge_in`` slot that has not merged yet, once that slot exists. The
+   merge adds the record's sectors to the slot's mask and to its entry's
+   needed mask, and queues reads for sectors that the entry had not yet
+   needed. A merge and a lookup share the tracker's update port, and the
+   merge wins.
+
+Read issue
+   A queue of sector reads, in the order the tracker produced them, feeding
+   the ``rd`` output register.
+
+Return path
+   A return is captured in a register and written into macro ``k`` in the
+   next cycle. Its returned bit is set in the same cycle as the write. Writes
+   win over output reads, so ``ret_ready`` never falls outside reset.
+
+Output sequencer (``agu_out_seq``)
+   The order queue holds ``TRACKED_LINES + 4`` slots of entry, own mask and
+   a merged flag. The head slot is ready when its merged flag is set (or it is
+   not a ``merge_in`` slot) and its mask is within the entry's returned mask.
+   The sequencer reads the ready slots' sectors in order, up to two per cycle
+   from different macros that are not being written that cycle, into a
+   four-sector output queue that drives ``sec_data``. The last read of a slot
+   releases its use in the tracker.
+
+Rules settled by the protocol models
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Murphi models of the ring and of this pipeline (described under Protocol
+models) settled what the first plan left open:
+
+- A ``merge_out`` use takes neither an entry nor the tracker's update port. It
+  waits only for room in the ring.
+- A merge waits for room for two reads in the read queue, and a lookup for
+  four. A merge without that room overflowed the queue in the model.
+- A merge and a lookup never update the tracker in one cycle. When they did,
+  the model read a sector twice.
+- The next state of an entry is built from its current bits plus every update
+  of the cycle. Writing back a whole entry read at the start of the cycle lost
+  a returned bit that landed in the same cycle as a merge.
+- The output sequencer finishes at most one slot per cycle, because the
+  tracker takes one release per cycle. Its second read may start the next slot.
+- Stall decisions read registered state, so an entry or slot freed in a cycle
+  is used from the next cycle on.
+- A lookup stalls when no entry is free, even when it would hit.
+- A plain slot enters the order queue already marked merged.
+
+Why the ring cannot deadlock
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A slice sends records only for its strip's last line, and the receiver
+merges them in order as it walks the next strip of the same band. A sender can
+be held only by a receiver whose queue is full, which happens when the
+receiver is still on an earlier strip. The ring model found that a wait can
+close around the ring only when a band has more strips than there are slices
+and a strip has at least ``S * (Q + 1)`` line rows (``S`` slices, ``Q``
+records of queue). Bands of 8 line rows keep that out of reach for any queue
+depth of one or more, so the bands are what make the ring safe. The 8-record
+queue keeps the rate, since a sender then never waits for a receiver that is
+busy on the same band.
+
+Throughput
+~~~~~~~~~~
+
+A line whose four sectors are all needed holds its entry from allocation
+(edge 10) through four reads, the memory round trip ``R``, the write of its
+last return and four output reads. With the read queue and the output queue
+running ahead, about 10 cycles of that are the slice's own. At one sector per
+cycle a line is emitted every 4 cycles, so ``(R + 10) / 4`` entries are in use.
+At ``R = 4 * TRACKED_LINES - 1 = 231`` that is 61 entries, within the 62 that
+are built.
+
+
+Floorplan
+---------
+
+Slice
+~~~~~
+
+A slice is drawn in its own frame with its outer edge north. The read, return
+and sector-output pins (575 of them) sit on that edge between the macro
+columns, the clock at the centre of the south (inner) edge with the strip bus
+beside it, and the ring pins on the west (``ring_in``) and east (``ring_out``)
+edges near the south corner, where the neighbouring slices' ring pins are.
+
+The four macros stand in two columns against the west and east edges, from
+the north edge down. Macro ``k`` holds sector ``k = {y[1], x[4]}``, so the
+column follows ``x[4]`` and the row follows ``y[1]``. Sectors 0 and 1, which
+every one-row level and most footprints need, are then in the north row next
+to the return and output pins. The macro's 521 signal pins lie on one 46.8 um
+edge, so the east column is placed as drawn and the west column is mirrored,
+and both face the logic between them. Rows stop 6 um short of a pin edge,
+which gives the router a channel to reach the pins at the M4 pitch.
+
+The outline comes from the synthesized netlist. Cells plus the growth of the
+scan swap plus the macros, at 53% utilization, give a square core. For the
+trial netlist that is 5,107 um2 of placed cells and 6,224 um2 of macros in a
+core of 20,385 um2, a die of 144.72 x 144.72 um. Utilization after placement
+is 55.6%, because placement adds port and repair buffers. The plan keeps the
+floorplan sized at 53% of the scan netlist and reports the placed figure.
+
+Top
+~~~
+
+The top places slices 0 to 3 west to east in the north row, outer edge north,
+and slices 4 to 7 east to west in the south row, turned by 180 degrees so that
+their outer edge faces south. Every ring link then joins neighbours, and the
+links from slice 3 to 4 and from 7 to 0 cross the spine at the east and west
+ends. Channels between slices in a row are 8 um and hold no cells. The spine
+between the rows is 20.52 um high and holds the top's own logic: the register
+port and the level table at the west end beside their pins, the router next to
+them, then the spine registers of each bus under their own slice. The strip
+buses run east on M6 over the slices, which route only up to M5.
+
+The die is 621.22 x 321.84 um: a 6 um west margin, four slices with three
+channels, and a 12 um east margin for the clock's trunk down from the
+northeast corner, by two rows of slices, the spine and 5.4 um at the north and
+south edges for the port buffers. Each read, return and output pin of the top
+lies on the die edge over the matching pin of its slice, in slice order.
+
+
+Clocking
+--------
+
+``clk`` enters at the northeast corner. A scripted H-tree on M6 and M7 carries
+it down the east margin to the spine, west along the spine to the centre
+between columns 1 and 2, and then through three balanced levels to the column
+pairs, to the columns, and up and down to the two slices' clock pins. Four
+more taps, one at each column point after its last buffer and at the same
+depth as the slice taps, clock the top's own registers through trees balanced
+to the slices' internal insertion. The corner entry puts about 710 um of wire
+between the pin and a tap, so the insertion is split as at most 380 ps from
+the pin to the taps and at most 200 ps from a tap to a register, against the
+600 ps limit. Buffers are LVT.
+
+``cfg_clk`` enters on the west edge and clocks only the register port's
+``cfg_clk`` side (77 registers). The two clocks are asynchronous. The only
+crossings are the register port's request, ``busy`` and ``done`` levels,
+each through a two-stage synchronizer, and the fields that those levels
+qualify.
+
+Both levels see the same mode settings: ``func`` with ``scan_en`` at 0, and
+``shift`` with ``scan_en`` at 1 and both clocks at 10 ns. Port delays count
+from the mean clock arrival at the registers.
+
+Port budgets of the slice
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The slice's ports are budgeted from the top's. The read, return and output
+ports go straight from the slice's outer edge to the die edge, so the top
+spends only its port buffer and a few microns of wire (30 ps at SS) and we
+keep 10 ps for the difference between a slice's tap and the top's mean
+arrival. The strip bus and the ring are register to register at the top.
+
+==============================  ==========  ===========  ==========================================
+ports                           input (ps)  output (ps)  derivation
+==============================  ==========  ===========  ==========================================
+``rd_*``, ``ret_*``             495         495          455 at the top + 30 + 10
+``sec_*``                       405         405          365 at the top + 30 + 10
+``strip_*``                     300         300          spine register clock to output 60, up to
+                                                         150 um of wire 200, margin 40
+``ring_in_*``, ``ring_out_*``   500         450          slice s drives by 432 ps, the link's wire
+                                                         keeps 68 ps, slice s+1 gets 382 ps
+``err``                                     500          up to 550 um west to the status register
+``scan_*``                      40%         40%          of the period
+==============================  ==========  ===========  ==========================================
+
+
+Power
+-----
+
+Each slice carries M1 and M2 rails and M5 straps (a pair every 2.7 um), joined
+to the macros' M4 straps. The top carries M6 straps every 5.4 um and M7 every
+10.8 um, about 12% of each layer, which leaves room for the tree and the
+buses, and M8 and M9 for power only. The top joins each slice's M5 straps from
+M6 and is fed from 16 um bumps on a 50 um grid for each rail, with a row of
+bumps along the middle of the spine. The static drop of 3% per rail is shared
+as 1.5% inside a slice and 1.5% at the top, with 5 mW per macro.
