@@ -1,0 +1,8 @@
+# Murphi model checks, outside CI
+
+CHECKS ?=
+
+model:
+	./run.sh $(CHECKS)
+
+.PHONY: model
