@@ -1,0 +1,286 @@
+# Silica-AGU build: synthesis, floorplan, power grid, scan and placement of
+# the slice and the top.  The tools' command lines are in tools/tools.mk.
+
+THREADS ?= 4
+BUILD ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE synth-slice floorplan-slice pdn-slice scan-slice place-slice \
+        cts-slice route-slice eco-slice finish-slice gds-slice views-slice \
+        picture-slice signoff-slice abstract-slice check-slice synth-top floorplan-top pdn-top scan-top \
+        place-top htree-top cts-top route-top eco-top finish-top gds-top picture-top flat-timing \
+        signoff-top check-top check-floorplan-bad
+
+RTL ?= $(sort $(wildcard rtl/*.sv))
+SLICE_RTL ?= $(RTL)
+TOP_RTL ?= $(RTL)
+
+# Kit views: slow and fast Liberty of the Vt flavours in use, macro last
+VTS ?= LVT RVT
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+vt_tag = $(patsubst %VT,%,$(1))
+lib_files = $(foreach vt,$(VTS), \
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib)
+MACRO_LIB = $(LIB_DIR)/fakeram7_64x256.lib
+SLOW_LIBS = $(call lib_files,SS) $(MACRO_LIB)
+FAST_LIBS = $(call lib_files,FF) $(MACRO_LIB)
+TYPICAL_LIBS = $(call lib_files,TT) $(MACRO_LIB)
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(call vt_tag,$(vt))_1x_220121a.lef)
+MACRO_LEF = $(PLATFORM_DIR)/lef/fakeram7_64x256.lef
+
+# Cells left out everywhere: flops without a scan twin, and the fractional
+# drives that crowd the M1 pins.  Synthesis also leaves out the scan flops,
+# which the flow swaps in after the floorplan.
+DONT_USE = DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_* *x1p*_ASAP7* *xp*_ASAP7*
+SYNTH_DONT_USE = $(DONT_USE) SDF*
+
+# Content stamps: a stage runs again when the contents of its inputs, or the
+# settings named in the stamp, change; dates alone don't count.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(strip $(1))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+endef
+
+SIGNOFF_SDC_DIR = /opt/signoff
+
+export THREADS PLATFORM_DIR TECH_LEF MACRO_LEF DONT_USE PNR_HOOK_SDC PNR_HOOK_REPAIR PNR_HOOK_FINISH PNR_CTS_OPTIONS \
+  PNR_HOOK_HTREE
+export CELL_LEFS := $(CELL_LEFS)
+export SLOW_LIBS := $(SLOW_LIBS)
+export FAST_LIBS := $(FAST_LIBS)
+export TYPICAL_LIBS := $(TYPICAL_LIBS)
+
+# ---------------------------------------------------------------- slice
+SLICE = $(BUILD)/agu_slice
+SLICE_SETTINGS = $(VTS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT) $(SLICE_PARAMETERS)
+SLICE_PARAMETERS ?=
+
+synth-slice: $(SLICE)/synth.v
+	@cat $(SLICE)/synth_counts.txt
+
+$(SLICE)/synth.sig: $(SLICE_RTL) tools/synth.tcl constraints/agu_slice.sdc $(SLOW_LIBS) FORCE
+	$(call stamp,$(SLICE_SETTINGS))
+
+$(SLICE)/synth.v: $(SLICE)/synth.sig
+	@echo "synthesis of agu_slice"; date +%s > $(SLICE)/synth.start
+	@rm -rf $(SLICE)/stages
+	@SYNTH_TOP=agu_slice SYNTH_OUT=$(SLICE) SYNTH_RTL="$(SLICE_RTL)" \
+	SYNTH_LIBS="$(SLOW_LIBS)" SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF)" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_PARAMETERS="$(SLICE_PARAMETERS)" SYNTH_BLACKBOXES="" \
+	SYNTH_SDC=constraints/agu_slice.sdc SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH) > $(SLICE)/synth.log 2>&1 || { tail -30 $(SLICE)/synth.log; exit 1; }
+	@$(SYNTH_CLOCK_LINE) $(SLICE)/synth.log | tail -1
+	@echo "synthesis: $$(( $$(date +%s) - $$(cat $(SLICE)/synth.start) )) s"
+
+# Layout stages of one level: $(1) level folder, $(2) design, $(3) flow folder,
+# $(4) stage, $(5) previous stage's database, $(6) extra inputs, $(7) the
+# constraints, $(8) extra settings for the stage's environment
+define pnr_stage
+$(1)/$(4).sig: $(5) flow/common.tcl $(3)/$(4).tcl $(7) $(PNR_HOOK_SDC) $(6) FORCE
+	$$(call stamp,$(VTS) $(DONT_USE))
+
+$(1)/$(4).odb: $(1)/$(4).sig
+	@echo "$(4) of $(2)"; date +%s > $(1)/$(4).start
+	@DESIGN=$(2) LEVEL_DIR=$(1) STAGE=$(4) STAGE_INPUT=$(5) SDC_FILE=$(7) $(8) \
+	$(PNR) -log $(1)/$(4).log $(3)/$(4).tcl > /dev/null 2>$(1)/$(4).err \
+	  || { tail -30 $(1)/$(4).log; cat $(1)/$(4).err; exit 1; }
+	@echo "$(4): $$$$(( $$$$(date +%s) - $$$$(cat $(1)/$(4).start) )) s"
+endef
+
+$(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,floorplan,$(SLICE)/synth.v,,constraints/agu_slice.sdc))
+$(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,pdn,$(SLICE)/floorplan.odb,,constraints/agu_slice.sdc))
+$(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,scan,$(SLICE)/pdn.odb,,constraints/agu_slice.sdc))
+$(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,place,$(SLICE)/scan.odb,,constraints/agu_slice.sdc))
+$(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,cts,$(SLICE)/place.odb,flow/report_procs.tcl $(PNR_HOOK_REPAIR) tools/tools.mk,constraints/agu_slice.sdc))
+$(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,route,$(SLICE)/cts.odb,flow/report_procs.tcl $(PNR_HOOK_REPAIR),constraints/agu_slice.sdc))
+$(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,eco,$(SLICE)/route.odb,flow/report_procs.tcl $(PNR_HOOK_REPAIR),constraints/agu_slice.sdc))
+$(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,finish,$(SLICE)/eco.odb,flow/report_procs.tcl $(PNR_HOOK_FINISH),constraints/agu_slice.sdc))
+
+floorplan-slice: $(SLICE)/floorplan.odb
+pdn-slice: $(SLICE)/pdn.odb
+scan-slice: $(SLICE)/scan.odb
+place-slice: $(SLICE)/place.odb
+	@cat $(SLICE)/place_summary.txt
+cts-slice: $(SLICE)/cts.odb
+	@cat $(SLICE)/cts_summary.txt
+route-slice: $(SLICE)/route.odb
+	@cat $(SLICE)/route_summary.txt
+eco-slice: $(SLICE)/eco.odb
+	@cat $(SLICE)/eco_summary.txt
+finish-slice: $(SLICE)/finish.odb
+	@cat $(SLICE)/finish_summary.txt
+
+# GDS: the final DEF's wires with the kit's cells; the SRAM has no layout
+# and stays an empty cell, which sign-off reads as a black box.
+CELL_GDS = $(foreach vt,$(VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(call vt_tag,$(vt))_220121a.gds)
+gds-slice: $(SLICE)/final.gds
+
+$(SLICE)/final.gds: $(SLICE)/finish.odb flow/gds.py
+	@echo "GDS of agu_slice"
+	@$(KLAYOUT_PYTHON) flow/gds.py --def $(SLICE)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) \
+	  --gds $(CELL_GDS) --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt --top agu_slice --empty fakeram7_64x256 \
+	  --out $@ > $(SLICE)/gds.log 2>&1 || { cat $(SLICE)/gds.log; exit 1; }
+	@cat $(SLICE)/gds.log
+
+# Views of the routed slice for the top: its LEF, and Liberty written in one
+# session a corner from constraints without port drivers
+SLICE_VIEWS = $(SLICE)/agu_slice.lef $(SLICE)/agu_slice_slow.lib $(SLICE)/agu_slice_fast.lib \
+  $(SLICE)/agu_slice_typical.lib
+views-slice abstract-slice: $(SLICE_VIEWS)
+
+$(SLICE)/views.sig: $(SLICE)/finish.odb flow/common.tcl flow/slice/views.tcl constraints/agu_slice.sdc FORCE
+	$(call stamp,$(VTS))
+
+$(SLICE)/agu_slice_%.lib: $(SLICE)/views.sig
+	@echo "$* view of agu_slice"
+	@DESIGN=agu_slice LEVEL_DIR=$(SLICE) STAGE=views_$* STAGE_INPUT=$(SLICE)/final.odb \
+	SDC_FILE=constraints/agu_slice.sdc SDC_NO_DRIVERS=1 CORNERS=$* \
+	$(PNR) -log $(SLICE)/views_$*.log flow/slice/views.tcl > /dev/null 2>$(SLICE)/views_$*.err \
+	  || { tail -30 $(SLICE)/views_$*.log; exit 1; }
+
+$(SLICE)/agu_slice.lef: $(SLICE)/agu_slice_slow.lib
+
+# A small picture of the routed slice, drawn by OpenROAD from the DEF
+picture-slice: doc/images/agu_slice.png
+
+doc/images/agu_slice.png: $(SLICE)/finish.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen DEF_FILE=$(SLICE)/final.def IMAGE=$@ \
+	$(OPENROAD_RUN) flow/picture.tcl > $(SLICE)/picture.log 2>&1 || { tail -20 $(SLICE)/picture.log; exit 1; }
+
+# Sign-off of the slice, one whole run at a time on the machine
+signoff-slice: $(SLICE)/synth.v $(SLICE)/finish.odb $(SLICE)/final.gds
+	signoff run signoff/agu_slice.toml -j 4 --out $(BUILD)/signoff/agu_slice
+
+check-slice: $(SLICE)/place.odb
+	@python3 scripts/check_floorplan.py --level slice --def $(SLICE)/place.def \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --flow flow/slice
+
+# ---------------------------------------------------------------- top
+TOP = $(BUILD)/agu_top
+TOP_SETTINGS = $(VTS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT)
+
+synth-top: $(TOP)/synth.v
+	@cat $(TOP)/synth_counts.txt
+
+$(TOP)/synth.sig: $(TOP_RTL) tools/synth.tcl constraints/agu_top.sdc $(SLOW_LIBS) $(SLICE)/agu_slice_slow.lib FORCE
+	$(call stamp,$(TOP_SETTINGS))
+
+$(TOP)/synth.v: $(TOP)/synth.sig
+	@echo "synthesis of agu_top"; date +%s > $(TOP)/synth.start
+	@rm -rf $(TOP)/stages
+	@SYNTH_TOP=agu_top SYNTH_OUT=$(TOP) SYNTH_RTL="$(TOP_RTL)" \
+	SYNTH_LIBS="$(call lib_files,SS) $(SLICE)/agu_slice_slow.lib $(MACRO_LIB)" \
+	SYNTH_LEFS="$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(SLICE)/agu_slice.lef" \
+	SYNTH_DONT_USE="$(SYNTH_DONT_USE)" SYNTH_PARAMETERS="" SYNTH_BLACKBOXES="agu_slice" \
+	SYNTH_SDC=constraints/agu_top.sdc SIGNOFF_SDC_DIR=$(SIGNOFF_SDC_DIR) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	$(SYNTH) > $(TOP)/synth.log 2>&1 || { tail -30 $(TOP)/synth.log; exit 1; }
+	@$(SYNTH_CLOCK_LINE) $(TOP)/synth.log | tail -1
+	@echo "synthesis: $$(( $$(date +%s) - $$(cat $(TOP)/synth.start) )) s"
+
+# The top reads the slice's views beside the kit's.
+TOP_VIEWS = EXTRA_LEFS=$(SLICE)/agu_slice.lef EXTRA_SLOW_LIBS=$(SLICE)/agu_slice_slow.lib \
+  EXTRA_FAST_LIBS=$(SLICE)/agu_slice_fast.lib
+$(eval $(call pnr_stage,$(TOP),agu_top,flow/top,floorplan,$(TOP)/synth.v,$(SLICE_VIEWS),constraints/agu_top.sdc,$(TOP_VIEWS)))
+$(eval $(call pnr_stage,$(TOP),agu_top,flow/top,pdn,$(TOP)/floorplan.odb,$(SLICE_VIEWS),constraints/agu_top.sdc,$(TOP_VIEWS)))
+$(eval $(call pnr_stage,$(TOP),agu_top,flow/top,scan,$(TOP)/pdn.odb,$(SLICE_VIEWS),constraints/agu_top.sdc,$(TOP_VIEWS)))
+$(eval $(call pnr_stage,$(TOP),agu_top,flow/top,place,$(TOP)/scan.odb,$(SLICE_VIEWS),constraints/agu_top.sdc,$(TOP_VIEWS)))
+
+floorplan-top: $(TOP)/floorplan.odb
+pdn-top: $(TOP)/pdn.odb
+scan-top: $(TOP)/scan.odb
+place-top: $(TOP)/place.odb
+	@cat $(TOP)/place_summary.txt
+
+# Clock: the H-tree from the northeast corner to the taps, then the top's
+# own trees under its four taps
+TOP_CLOCK = scripts/tap_report.tcl flow/top/clock_procs.tcl $(PNR_HOOK_HTREE)
+$(eval $(call pnr_stage,$(TOP),agu_top,flow/top,htree,$(TOP)/place.odb,$(SLICE_VIEWS) $(TOP_CLOCK),constraints/agu_top.sdc,$(TOP_VIEWS)))
+$(eval $(call pnr_stage,$(TOP),agu_top,flow/top,cts,$(TOP)/htree.odb,$(SLICE_VIEWS) $(TOP_CLOCK) flow/report_procs.tcl $(PNR_HOOK_REPAIR),constraints/agu_top.sdc,$(TOP_VIEWS)))
+$(eval $(call pnr_stage,$(TOP),agu_top,flow/top,route,$(TOP)/cts.odb,$(SLICE_VIEWS) $(TOP_CLOCK) flow/report_procs.tcl $(PNR_HOOK_REPAIR),constraints/agu_top.sdc,$(TOP_VIEWS)))
+$(eval $(call pnr_stage,$(TOP),agu_top,flow/top,eco,$(TOP)/route.odb,$(SLICE_VIEWS) $(TOP_CLOCK) flow/report_procs.tcl $(PNR_HOOK_REPAIR),constraints/agu_top.sdc,$(TOP_VIEWS)))
+$(eval $(call pnr_stage,$(TOP),agu_top,flow/top,finish,$(TOP)/eco.odb,$(SLICE_VIEWS) $(TOP_CLOCK) flow/report_procs.tcl $(PNR_HOOK_FINISH),constraints/agu_top.sdc,$(TOP_VIEWS)))
+
+htree-top: $(TOP)/htree.odb
+	@cat $(TOP)/htree_taps.txt
+cts-top: $(TOP)/cts.odb
+	@cat $(TOP)/cts_taps.txt $(TOP)/cts_summary.txt
+route-top: $(TOP)/route.odb
+	@cat $(TOP)/route_summary.txt
+eco-top: $(TOP)/eco.odb
+	@cat $(TOP)/eco_taps.txt $(TOP)/eco_summary.txt
+finish-top: $(TOP)/finish.odb
+	@cat $(TOP)/finish_taps.txt $(TOP)/finish_summary.txt
+
+# GDS: the top's wires and cells with the routed slice's own GDS
+gds-top: $(TOP)/final.gds
+
+$(TOP)/final.gds: $(TOP)/finish.odb $(SLICE)/final.gds flow/gds.py
+	@echo "GDS of agu_top"
+	@$(KLAYOUT_PYTHON) flow/gds.py --def $(TOP)/final.def --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) \
+	  $(SLICE)/agu_slice.lef --gds $(CELL_GDS) $(SLICE)/final.gds --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --top agu_top --empty fakeram7_64x256 --out $@ > $(TOP)/gds.log 2>&1 || { cat $(TOP)/gds.log; exit 1; }
+	@cat $(TOP)/gds.log
+
+picture-top: doc/images/agu_top.png
+
+doc/images/agu_top.png: $(TOP)/finish.odb flow/picture.tcl
+	@mkdir -p $(@D)
+	@QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP)/final.def IMAGE=$@ MACRO_LEF="$(MACRO_LEF) $(SLICE)/agu_slice.lef" \
+	$(OPENROAD_RUN) flow/picture.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
+
+# Flat timing of both levels on extracted wires: the top's netlist with each
+# slice's netlist and parasitics by instance, each mode and corner in a
+# session of its own.  Each level's netlist and parasitics come from its
+# final database in one session, so that they match.
+FLAT = $(TOP)/flat
+FLAT_RUNS = $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
+flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt)
+	@cat $^
+
+$(FLAT)/agu_%.v: $(BUILD)/agu_%/final.odb scripts/extract_level.tcl
+	@mkdir -p $(@D)
+	@LEVEL_ODB=$< LEVEL_NETLIST=$@ LEVEL_SPEF=$(FLAT)/agu_$*.spef \
+	$(PNR) scripts/extract_level.tcl > $(FLAT)/agu_$*.log 2>&1 || { tail -20 $(FLAT)/agu_$*.log; exit 1; }
+
+$(FLAT)/%.txt: $(FLAT)/agu_top.v $(FLAT)/agu_slice.v scripts/flat_timing.tcl constraints/agu_top.sdc
+	@echo "flat timing $*"
+	@FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_DIR=$(FLAT) \
+	TOP_NETLIST=$(FLAT)/agu_top.v TOP_SPEF=$(FLAT)/agu_top.spef \
+	SLICE_NETLIST=$(FLAT)/agu_slice.v SLICE_SPEF=$(FLAT)/agu_slice.spef \
+	LIBS="$(if $(filter slow,$(lastword $(subst _, ,$*))),$(SLOW_LIBS),$(FAST_LIBS))" \
+	$(STA_RUN) scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1 || { tail -30 $(FLAT)/$*.log; exit 1; }
+
+# Sign-off of the top, after the slice's own whole run; one whole run at a
+# time on the machine
+signoff-top: $(TOP)/synth.v $(TOP)/finish.odb $(TOP)/final.gds
+	signoff run signoff/agu_top.toml -j 4 --out $(BUILD)/signoff/agu_top
+
+check-top: $(TOP)/place.odb
+	@python3 scripts/check_floorplan.py --level top --def $(TOP)/place.def \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(SLICE)/agu_slice.lef --flow flow/top
+
+# The checker must fail on a slice whose west macros face the wall, with a
+# flop left out of scan and signal routing up to M7.
+check-floorplan-bad:
+	@mkdir -p $(BUILD)
+	@python3 scripts/check_floorplan.py --level slice --def tests/cases/bad_slice/place.def \
+	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --flow tests/cases/bad_slice/flow \
+	  > $(BUILD)/check_floorplan_bad.txt; status=$$?; cat $(BUILD)/check_floorplan_bad.txt; \
+	test $$status -eq 1 \
+	  && grep -q "^FAIL  macro 0 orientation" $(BUILD)/check_floorplan_bad.txt \
+	  && grep -q "^FAIL  every flop is a scan flop" $(BUILD)/check_floorplan_bad.txt \
+	  && grep -q "^FAIL  routing layers: M2-M7" $(BUILD)/check_floorplan_bad.txt \
+	  && echo "check_floorplan failed the bad slice on all three faults"
+
+include flow/ci.mk
+include flow/project.mk

@@ -1,0 +1,43 @@
+# Top ECO: the taps evened out on the extracted wires of the routed top,
+# then hold and setup repair, routing again only what changed
+set ::clock_tree_built 1
+source flow/common.tcl
+source flow/report_procs.tcl
+source flow/top/clock_procs.tcl
+source scripts/tap_report.tcl
+source $::env(PNR_HOOK_REPAIR)
+
+
+set_routing_layers -signal M2-M7 -clock M4-M7
+keep_htree_rules
+read_spef $level_dir/route.spef
+puts "eco: before, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
+
+# Taps
+# The routed H-tree's branches differ by their detours; the taps' sizes
+# even that out, as at the tree stage but on extracted wires.
+global_route -start_incremental
+balance_taps $tap_cells
+write_tap_report $level_dir/${stage}_balanced_taps.txt
+
+# Repairs, hold first with the delay cells
+repair_design -case_ports
+unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+repair_timing -hold -hold_margin 5
+set_dont_use [get_lib_cells {*/HB*}]
+repair_timing -setup
+detailed_placement
+check_placement
+global_route -end_incremental
+global_connect
+
+detailed_route -output_drc $level_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+save_stage
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/$stage.spef
+read_spef $level_dir/$stage.spef
+puts "eco: after, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
+write_tap_report $level_dir/${stage}_taps.txt
+report_stage slow
+report_worst_slack -min

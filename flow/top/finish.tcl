@@ -1,0 +1,47 @@
+# Top finish: fillers, checks, the final database and netlist, then timing,
+# taps and static drop on the extracted wires
+set ::clock_tree_built 1
+source flow/common.tcl
+source flow/report_procs.tcl
+source flow/top/clock_procs.tcl
+source scripts/tap_report.tcl
+
+# Fillers
+# Every gap in the rows gets a filler, which the deck asks for.  The
+# fillers draw only the rails, which the grid already has, so they go in
+# after routing.
+filler_placement {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
+global_connect
+check_placement
+puts "finish: [check_antennas] antenna violations"
+source $::env(PNR_HOOK_FINISH)
+
+# The final database, DEF and netlist, before extraction drops the
+# router's patches
+write_def $level_dir/final.def
+write_db $level_dir/final.odb
+write_verilog $level_dir/final.v
+save_stage
+
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $level_dir/final.spef
+read_spef $level_dir/final.spef
+keep_htree_rules
+write_tap_report $level_dir/${stage}_taps.txt
+report_clock_latency -clock clk
+report_stage slow
+report_worst_slack -max
+report_worst_slack -min
+report_checks -path_delay min -scenes fast -group_path_count 5 -format end
+
+# Static drop, fed at the bumps of the power grid's plan
+# The platform gives M8 and M9 no resistance: these are the extraction
+# rules' figures.  Each slice draws 34 mW, its own placement's figure.
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+foreach inst [find_blocks agu_slice] {
+  set_pdnsim_inst_power -inst [$inst getName] -power 0.034 -corner slow
+}
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -corner slow -vsrc $level_dir/bumps_$net.csv
+}

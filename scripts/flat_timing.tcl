@@ -1,0 +1,88 @@
+# Flat timing of agu_top and its eight slices on extracted wires, one mode
+# and one corner a session.  The slices are read as their netlist, each
+# with its own parasitics by instance, so that paths inside a slice, between
+# slices over the ring and between the top and each slice are timed
+# through the H-tree and the slices' own trees.
+set mode $::env(FLAT_MODE)
+set corner $::env(FLAT_CORNER)
+set out $::env(FLAT_DIR)
+
+foreach lib $::env(LIBS) {
+  read_liberty $lib
+}
+read_verilog $::env(SLICE_NETLIST)
+read_verilog $::env(TOP_NETLIST)
+link_design agu_top
+
+set ::clock_tree_built 1
+read_sdc constraints/agu_top.sdc
+
+# The top's tap cells are named after the slices beside them, so the
+# slices are found by their cell.
+read_spef $::env(TOP_SPEF)
+set slices [lsort -dictionary [lmap cell [get_cells -filter "ref_name == agu_slice" *] {get_name $cell}]]
+foreach slice $slices {
+  read_spef -path $slice $::env(SLICE_SPEF)
+}
+
+# Worst slack of the paths through some pins, or of all paths, and the
+# number of ends below 0.  Path objects crashed the timer on a design this
+# size, so we read the reports' text instead.
+proc worst_through {delay pins} {
+  set through [expr {[llength $pins] ? [list -through $pins] : {}}]
+  set file $::out/${::mode}_$::corner.tmp
+  report_checks -path_delay $delay {*}$through -format end -group_path_count 1000000 \
+    -endpoint_path_count 1 -slack_max 0.0 > $file
+  set count [llength [lsearch -all [split [read_file $file] "\n"] *VIOLATED*]]
+  report_checks -path_delay $delay {*}$through -group_path_count 1 > $file
+  set worst ""
+  foreach line [split [read_file $file] "\n"] {
+    if {[regexp {^\s*([-0-9.]+)\s+slack \((VIOLATED|MET)\)} $line -> slack]} {
+      if {$worst eq "" || $slack < $worst} {
+        set worst $slack
+      }
+    }
+  }
+  file delete $file
+  if {$worst eq ""} {
+    error "flat timing: no path found for $delay through [llength $pins] pins"
+  }
+  return [list $worst $count]
+}
+
+proc read_file {file} {
+  set channel [open $file]
+  set text [read $channel]
+  close $channel
+  return $text
+}
+
+set ring [get_pins -quiet -of_objects [get_cells $slices] -filter "name =~ ring_in_*"]
+set strips [get_pins -quiet -of_objects [get_cells $slices] -filter "name =~ strip_*"]
+set errors [get_pins -quiet -of_objects [get_cells $slices] -filter "name == err"]
+set memory [get_pins -quiet -of_objects [get_cells $slices] -filter "name =~ rd_* || name =~ ret_* || name =~ sec_*"]
+
+set report [open $out/${mode}_$corner.txt w]
+puts $report "flat timing, mode $mode, corner $corner, [llength $slices] slices read flat"
+set verdict PASS
+foreach {check delay} {setup max hold min} {
+  foreach {label pins} [list "all paths" {} "ring links" $ring "strip buses" $strips "error pulses" $errors \
+                            "memory ports" $memory] {
+    if {$label ne "all paths" && ![llength $pins]} {
+      error "flat timing: no pins for $label"
+    }
+    lassign [worst_through $delay $pins] worst count
+    set mark [expr {$worst >= 0 ? "pass" : "FAIL"}]
+    if {$mark eq "FAIL"} {
+      set verdict FAIL
+    }
+    puts $report [format "%-4s %-5s %-13s worst %8.1f ps, %6d ends below 0" $mark $check $label $worst $count]
+  }
+}
+puts $report "$verdict  flat $mode $corner"
+close $report
+
+foreach delay {max min} {
+  report_checks -path_delay $delay -group_path_count 3 -format full_clock_expanded \
+    > $out/${mode}_${corner}_$delay.rpt
+}
