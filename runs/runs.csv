@@ -1,0 +1,28 @@
+run,what,stage reached,setup WNS ps,setup TNS ps,hold WNS ps,GR overflow,router DRC,cell area um2,note
+slice_00,cell count at TRACKED_LINES 60 58 56 48,synthesis,,,,,,,24678 / 23883 / 23346 / 21319 cells; 58 nearest 24000
+place_01,first real-RTL slice placement without setup repair,place,-100.0,-51800.0,,0,,,timing-driven placement alone
+place_02,slice placement with setup repair,place,0.0,0.0,,0,,5106.5,30583 cells; utilization 55.6%; drop 0.69%
+place_03,top placement on the placed slice's views,place,0.0,0.0,,0,,4842.1,30511 cells; drop 2.7% before the bump plan
+slice_01,SRAM clocks on leaf nets,cts,-102.5,-1123.7,1.8,,,5529.1,5087 hold buffers; one leaf at 99 ps slew
+slice_02,own SRAM clock buffers and delay cells,cts,-96.6,-1344.5,1.5,,,5303.9,2521 hold buffers (3.7% of cell area)
+slice_03,repair holds the reset paths only,cts,-91.7,-486.1,1.6,,,5397.7,all failing ends rst_n to outputs
+slice_04,first route,route,-88.3,-453.6,5.3,0,0,5592.7,timing read without extracted wires
+slice_05,route and ECO on extracted wires,finish,-51.5,-225.2,7.5,0,0,5752.9,signoff timing: -3.0 ps setup (rst_n to err)
+slice_06,signoff timing and sdc,signoff --only,-3.0,-7.4,12.0,,,,signoff figures; sdc failed on missing port entries
+slice_07,reset tree bypass ECO,eco,-86.7,-422.3,7.1,,0,,worse than -74.1 before it; taken out
+slice_08,repair and tree settings,route,-76.6,-355.5,5.9,0,0,,no gain over -74.1 of the same netlist; not adopted
+slice_09,first whole sign-off,signoff,-21.3,-58.1,12.3,0,0,5482.4,signoff figures; fails: slack crossings structure bench coverage mutants gatesim record
+slice_09b,second whole sign-off with --record,signoff,-21.3,-58.1,12.3,0,0,5482.4,slack and crossings open; bench family failed only on stale pending rows
+slice_10,reset bypass as AND-OR (RTL),finish,26.2,0.0,7.7,0,0,5569.9,layout tool figures; rst_n paths +543.7 ps
+slice_10s,run 10 in sign-off (slack crossings clocks electrical),signoff --only,66.9,0.0,12.9,,,,all four pass; mean clock arrival 200.7 ps
+slice_11,tree at 50 ps slew with BUFx6f to BUFx16f,finish,19.1,0.0,7.1,0,0,5522.1,sign-off slack and clocks pass: setup +64.0 ps hold +12.0 ps arrival 190.2 ps
+slice_12,final layout in sign-off (logic timing layout decks),signoff --only,64.0,0.0,12.0,0,0,5468.3,21 checks pass; arrival 190.2 ps; power 41.5 mW; drop 0.16%
+slice_12w,final layout whole sign-off with --record,signoff,64.0,0.0,12.0,0,0,5468.3,SIGNOFF PASS: 27 passed
+slice_13,TRACKED_LINES 58 (RTL),finish,19.4,0.0,7.6,0,0,5360.2,layout tool figures; not yet held by sign-off
+top_01,H-tree against the routed slice views,htree,,,,,,,taps 1.4 / 0.9 ps apart at SS / FF; slowest 317.5 ps; 702.9 ps against the placed abstract
+top_02,top trees balanced to the slices' insertion,cts,-511.0,-25531.5,-36.4,,,5738.4,trees within 10 ps of the slices; 6293 hold buffers (8.5%)
+top_03,grid and bumps for the spine's drop,place,,,,,,,drop at placement 2.74 to 1.43% (VDD); routed top 2.12%
+top_04,first route,route,-450.8,-308454.2,-42.7,,0,7001.0,H-tree at least width: slowest tap 423.2 ps; taps 23.3 ps apart
+top_05,taps evened out on extracted wires,finish,-525.4,-341749.7,1.2,,0,7096.4,taps 3.6 ps apart; 16518 hold buffers (18.1%); layout tool figures
+top_06,denser grid and taps at global route,route,,,,,,,not adopted: slowest tap 498.5 ps at global route; drop 1.33%
+top_07,flat timing of both levels,finish,-203.6,,5.4,,,,flat in OpenSTA: hold met at SS and FF in both modes; ring links +74.9 ps hold at FF
