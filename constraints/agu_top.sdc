@@ -94,9 +94,11 @@ budget $register_clock output [expr {0.4 * $cfg_period}] [get_ports {scan_out[9]
 
 # Scan data in func mode
 if {$mode eq "func"} {
-  # scan_in stays timed at its budget: a false path from it would leave the
-  # first flop's SI pin with no timed path, an unconstrained endpoint.
-  # The chains' far ends carry no function; shift mode times them.
+  # Setup from scan_in is false in func mode: scan_en is held low, so every
+  # scan flop takes its data input and no SI pin is ever captured.  Hold stays
+  # timed, so the first flops' SI pins keep a check.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  # The chains' far ends carry no function either; shift mode times them.
   set_false_path -to [get_ports {scan_out[*]}]
 }
 
