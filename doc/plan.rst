@@ -192,12 +192,14 @@ edge, so the east column is placed as drawn and the west column is mirrored,
 and both face the logic between them. Rows stop 6 um short of a pin edge,
 which gives the router a channel to reach the pins at the M4 pitch.
 
-The outline comes from the synthesized netlist. Cells plus the growth of the
-scan swap plus the macros, at 53% utilization, give a square core. For the
-trial netlist that is 5,107 um2 of placed cells and 6,224 um2 of macros in a
-core of 20,385 um2, a die of 144.72 x 144.72 um. Utilization after placement
-is 55.6%, because placement adds port and repair buffers. The plan keeps the
-floorplan sized at 53% of the scan netlist and reports the placed figure.
+The outline was fixed at RTL freeze from the frozen netlist (``TRACKED_LINES``
+at 58). Placed on the first, smaller outline, its cells with the scan swap and
+the placement's repair buffers took 5,156 um2, and the four macros take
+6,224 um2. At 53% utilization that is a core of 21,472 um2, which on the row
+and track grid becomes 146.448 x 146.880 um (52.9%), in a die of
+148.176 x 149.040 um. On that outline placement needs fewer repair buffers:
+the placed slice uses 51.3% of its core, and 53.7% once the clock tree, hold
+cells and routing repairs are in (slice run 14).
 
 Top
 ~~~
@@ -212,7 +214,7 @@ port and the level table at the west end beside their pins, the router next to
 them, then the spine registers of each bus under their own slice. The strip
 buses run east on M6 over the slices, which route only up to M5.
 
-The die is 621.22 x 321.84 um: a 6 um west margin, four slices with three
+The die is 635.04 x 330.48 um: a 6 um west margin, four slices with three
 channels, and a 12 um east margin for the clock's trunk down from the
 northeast corner, by two rows of slices, the spine and 5.4 um at the north and
 south edges for the port buffers. Each read, return and output pin of the top
@@ -264,6 +266,30 @@ ports                           input (ps)  output (ps)  derivation
 ``err``                                     500          up to 550 um west to the status register
 ``scan_*``                      40%         40%          of the period
 ==============================  ==========  ===========  ==========================================
+
+Timing exceptions
+~~~~~~~~~~~~~~~~~
+
+Every exception is in the constraints with its reason beside it. The ones
+inside ``clk`` are these, with the argument that makes each safe.
+
+- Setup from ``scan_in`` is false in ``func``. Case analysis holds
+  ``scan_en`` at 0, and every scan flop's SE pin is driven from ``scan_en``
+  through buffers only (the floorplan check traces this on the placed netlist
+  of both levels). A flop with SE low captures its D pin, so a value on a
+  chain's first SI pin never reaches a register in ``func``. The hold check
+  of those paths stays, and ``shift`` times them in full.
+- Paths to ``scan_out`` are false in ``func`` for the same reason: the
+  chain's last flop drives the port only as scan data.
+- ``rst_n`` (and ``cfg_rst_n`` at the top) has a delay bound instead of a
+  clocked check, and no hold check. The pins are asynchronous, and only the
+  reset synchronizers take them in ``func``. The bound is one period from
+  the slice's pin and two from the top's, which leaves the wire to the
+  farthest slice its own period.
+- Between ``clk`` and ``cfg_clk`` every path has a bound of the shorter
+  period and no hold check. The clocks are asynchronous, and each crossing
+  goes through a two-flop synchronizer or is data held steady until its
+  synchronized qualifier arrives.
 
 
 Power

@@ -2,21 +2,13 @@
 source flow/common.tcl
 
 # Outline
-# Utilization counts cells and macros over the core.  Scan flops are wider
-# than the flops of the netlist, so the core is sized for the design after
-# the swap.
+# Fixed at RTL freeze from the frozen netlist: its placed cells, with the scan
+# swap and the placement's repair buffers, and the four macros at 53%
+# utilization.  The plan derives the figures.
 set utilization 0.53
+set placed_cells 5156.0
 lassign [cell_areas] cells macros
-set scan_growth 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} [$master getName] -> drive vt]} {
-    set twin [[ord::get_db] findMaster SDFHx${drive}_ASAP7_75t_$vt]
-    set grown [expr {[$twin getWidth] - [$master getWidth]}]
-    set scan_growth [expr {$scan_growth + [microns $grown] * [microns [$master getHeight]]}]
-  }
-}
-set core_side [expr {sqrt(($cells + $scan_growth + $macros) / $utilization)}]
+set core_side [expr {sqrt(($placed_cells + $macros) / $utilization)}]
 
 # The core's width is a whole number of 0.432 um (sites and M5 tracks), its
 # height of 2.16 um (rows and M4 tracks).  The margin keeps the pins clear of
@@ -31,8 +23,8 @@ initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
   -core_area [list $margin_x $margin_y [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 source $platform/openRoad/make_tracks.tcl
-puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, cells %.0f um2 (+%.0f for scan), macros %.0f um2" \
-  $die_width $die_height $core_width $core_height $cells $scan_growth $macros]
+puts [format "outline: die %.3f x %.3f um, core %.3f x %.3f um, netlist cells %.0f um2, macros %.0f um2" \
+  $die_width $die_height $core_width $core_height $cells $macros]
 
 # Macros
 # Sector k = {y[1], x[4]} of a line lies in macro k.  The column follows x[4]
@@ -151,9 +143,10 @@ set ring_pitch 0.192
 spread_pins $ring_in west $ring_from [expr {$ring_from + $ring_pitch * ([llength $ring_in] - 1)}] M4
 spread_pins $ring_out east $ring_from [expr {$ring_from + $ring_pitch * ([llength $ring_out] - 1)}] M4
 
-# Utilization after the swap to scan flops, which the floorplan is sized for
+# Utilization of the netlist before the scan swap, and of the placed cells
+# that the outline is sized for
 lassign [cell_areas] cells macros
-puts [format "utilization: %.1f%% now, %.1f%% with scan flops" \
-  [expr {100 * ($cells + $macros) / [core_area]}] [expr {100 * ($cells + $scan_growth + $macros) / [core_area]}]]
+puts [format "utilization: %.1f%% now, %.1f%% with the placed cells" \
+  [expr {100 * ($cells + $macros) / [core_area]}] [expr {100 * ($placed_cells + $macros) / [core_area]}]]
 
 save_stage
