@@ -12,7 +12,7 @@ include tools/tools.mk
         cts-slice route-slice eco-slice finish-slice gds-slice views-slice \
         picture-slice signoff-slice abstract-slice check-slice synth-top floorplan-top pdn-top scan-top \
         place-top htree-top cts-top route-top eco-top finish-top gds-top picture-top flat-timing \
-        signoff-top check-top check-floorplan-bad
+        signoff-top check-top check-floorplan-bad targets-slice targets-top targets-bad
 
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SLICE_RTL ?= $(RTL)
@@ -134,7 +134,7 @@ $(SLICE)/final.gds: $(SLICE)/finish.odb flow/gds.py
 # Views of the routed slice for the top: its LEF, and Liberty written in one
 # session a corner from constraints without port drivers
 SLICE_VIEWS = $(SLICE)/agu_slice.lef $(SLICE)/agu_slice_slow.lib $(SLICE)/agu_slice_fast.lib \
-  $(SLICE)/agu_slice_typical.lib
+  $(SLICE)/agu_slice_typical.lib $(SLICE)/agu_slice_slow_clock.txt $(SLICE)/agu_slice_fast_clock.txt
 views-slice abstract-slice: $(SLICE_VIEWS)
 
 $(SLICE)/views.sig: $(SLICE)/finish.odb flow/common.tcl flow/slice/views.tcl constraints/agu_slice.sdc FORCE
@@ -149,6 +149,9 @@ $(SLICE)/agu_slice_%.lib: $(SLICE)/views.sig
 
 $(SLICE)/agu_slice.lef: $(SLICE)/agu_slice_slow.lib
 
+# The mean register arrival at each corner, written with its view
+$(SLICE)/agu_slice_%_clock.txt: $(SLICE)/agu_slice_%.lib ;
+
 # A small picture of the routed slice, drawn by OpenROAD from the DEF
 picture-slice: doc/images/agu_slice.png
 
@@ -159,7 +162,7 @@ doc/images/agu_slice.png: $(SLICE)/finish.odb flow/picture.tcl
 
 # Sign-off of the slice, one whole run at a time on the machine
 signoff-slice: $(SLICE)/synth.v $(SLICE)/finish.odb $(SLICE)/final.gds
-	signoff run signoff/agu_slice.toml -j 4 --out $(BUILD)/signoff/agu_slice
+	signoff run signoff/agu_slice.toml -j 4 -D build=$(BUILD) --out $(BUILD)/signoff/agu_slice
 
 check-slice: $(SLICE)/place.odb
 	@python3 scripts/check_floorplan.py --level slice --def $(SLICE)/place.def \
@@ -263,7 +266,7 @@ $(FLAT)/%.txt: $(FLAT)/agu_top.v $(FLAT)/agu_slice.v scripts/flat_timing.tcl con
 # Sign-off of the top, after the slice's own whole run; one whole run at a
 # time on the machine
 signoff-top: $(TOP)/synth.v $(TOP)/finish.odb $(TOP)/final.gds
-	signoff run signoff/agu_top.toml -j 4 --out $(BUILD)/signoff/agu_top
+	signoff run signoff/agu_top.toml -j 4 -D build=$(BUILD) --out $(BUILD)/signoff/agu_top
 
 check-top: $(TOP)/place.odb
 	@python3 scripts/check_floorplan.py --level top --def $(TOP)/place.def \
@@ -271,6 +274,22 @@ check-top: $(TOP)/place.odb
 
 # The checker must fail on a slice whose west macros face the wall, with a
 # flop left out of scan and signal routing up to M7.
+# The targets that sign-off doesn't measure, on each finished level
+TARGET_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef $(MACRO_LEF)
+targets-slice: $(SLICE)/finish.odb
+	@python3 scripts/targets.py --level slice --def $(SLICE)/final.def --lef $(TARGET_LEFS)
+
+targets-top: $(TOP)/finish.odb
+	@python3 scripts/targets.py --level top --def $(TOP)/final.def --lef $(TARGET_LEFS) $(SLICE)/agu_slice.lef
+
+# The targets script must fail a slice whose RVT cells are all made SLVT.
+targets-bad: $(SLICE)/finish.odb
+	@sed 's/_ASAP7_75t_R /_ASAP7_75t_SL /' $(SLICE)/final.def > $(BUILD)/targets_bad.def
+	@python3 scripts/targets.py --level slice --def $(BUILD)/targets_bad.def --lef $(TARGET_LEFS) \
+	  > $(BUILD)/targets_bad.txt; status=$$?; cat $(BUILD)/targets_bad.txt; \
+	test $$status -eq 1 && grep -q "^FAIL  slice SLVT cells" $(BUILD)/targets_bad.txt \
+	  && echo "targets failed the all-SLVT slice"
+
 check-floorplan-bad:
 	@mkdir -p $(BUILD)
 	@python3 scripts/check_floorplan.py --level slice --def tests/cases/bad_slice/place.def \

@@ -3,10 +3,14 @@ include = "signoff/agu_slice.limits.toml"
 design = "designs/agu_slice.json"
 patience = 3
 
+# The build folder, which make moves with -D build=...
+[vars]
+build = "build"
+
 [files]
-synth = "build/agu_slice/synth.v"
-def = "build/agu_slice/final.def"
-gds = "build/agu_slice/final.gds"
+synth = "$build/agu_slice/synth.v"
+def = "$build/agu_slice/final.def"
+gds = "$build/agu_slice/final.gds"
 
 [[mode]]
 name = "func"

@@ -32,36 +32,20 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Balance to the slices
-# The slices' own insertion, tap to register, is the clock tree path in
-# their Liberty.  Each top tree gets buffers ahead of its root until its
-# mean register arrival from the tap comes closest to it.
-
-# Interpolates the clock tree path of a block's Liberty at an input slew.
-proc liberty_insertion {file slew} {
-  set channel [open $file]
-  set text [read $channel]
+# The slices' own insertion, tap to register, is their mean register
+# arrival, which the slice's views stage writes beside each Liberty view.
+# Port budgets at both levels count from the mean arrival, so the top's
+# registers aim at the same figure.  The Liberty's latest register lies
+# about 40 ps later, and aiming at it left the top's registers that much
+# behind the slices'.
+proc slice_insertion {lib} {
+  set channel [open [string map {.lib _clock.txt} $lib]]
+  set value [string trim [read $channel]]
   close $channel
-  set pattern {timing_type : max_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]+)"\)}
-  if {![regexp $pattern $text -> template values]} {
-    error "cts: no clock tree path in $file"
-  }
-  set values [split $values ,]
-  if {$template eq "scalar"} {
-    return [lindex $values 0]
-  }
-  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]+)"\)}]
-  regexp $pattern $text -> index
-  set index [split $index ,]
-  for {set i 1} {$i < [llength $index] - 1 && [lindex $index $i] < $slew} {incr i} {}
-  set low [lindex $index $i-1]
-  set high [lindex $index $i]
-  set share [expr {($slew - $low) / ($high - $low)}]
-  return [expr {[lindex $values $i-1] + $share * ([lindex $values $i] - [lindex $values $i-1])}]
+  return $value
 }
-set slice_pin [get_pins [[lindex [find_blocks agu_slice] 0] getName]/clk]
-set slew [get_property $slice_pin slew_max]
-set aims [dict create slow [liberty_insertion [lindex $::env(EXTRA_SLOW_LIBS) 0] $slew] \
-  fast [liberty_insertion [lindex $::env(EXTRA_FAST_LIBS) 0] $slew]]
+set aims [dict create slow [slice_insertion [lindex $::env(EXTRA_SLOW_LIBS) 0]] \
+  fast [slice_insertion [lindex $::env(EXTRA_FAST_LIBS) 0]]]
 puts [format "cts: slice insertion %.1f ps at SS, %.1f ps at FF" [dict get $aims slow] [dict get $aims fast]]
 
 proc mean_register_arrival {net scene} {
@@ -183,7 +167,7 @@ repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells {*/HB*}]
 repair_timing -setup
 detailed_placement
-check_placement
+check_placement -verbose
 global_connect
 
 # Reports

@@ -27,7 +27,7 @@ repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells {*/HB*}]
 repair_timing -setup
 detailed_placement
-check_placement
+check_placement -verbose
 global_route -end_incremental
 global_connect
 

@@ -23,11 +23,14 @@ set spine_low 0.0
 set spine_high [microns [$die yMax]]
 set slices_east 0.0
 foreach inst [find_blocks agu_slice] {
+  # A column is keyed by the slices' common centre line: the rotated row's
+  # pin lies a track off the other's where the pin can't sit on the middle.
   set box [[$inst findITerm clk] getBBox]
   set x [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-  dict lappend columns [expr {round($x)}] $inst
-  dict lappend pin_xs [expr {round($x)}] $x
   set outline [$inst getBBox]
+  set key [expr {round([microns [expr {([$outline xMin] + [$outline xMax]) / 2}]])}]
+  dict lappend columns $key $inst
+  dict lappend pin_xs $key $x
   if {[microns [$outline yMin]] > $die_middle} {
     set spine_high [expr {min($spine_high, [microns [$outline yMin]])}]
   } else {

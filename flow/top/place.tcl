@@ -14,7 +14,7 @@ repair_design -case_ports
 repair_timing -setup
 detailed_placement
 improve_placement
-check_placement
+check_placement -verbose
 
 # Supply pins of the cells that repair added
 global_connect
