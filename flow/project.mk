@@ -14,6 +14,8 @@ signoff:
 	$(MAKE) signoff-slice
 	$(MAKE) signoff-top
 	$(MAKE) flat-timing
+	$(MAKE) targets-slice targets-top targets-bad
+	$(MAKE) check-top
 	$(MAKE) scan-sim
 	$(MAKE) xcheck
 

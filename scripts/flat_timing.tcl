@@ -79,6 +79,36 @@ foreach {check delay} {setup max hold min} {
     puts $report [format "%-4s %-5s %-13s worst %8.1f ps, %6d ends below 0" $mark $check $label $worst $count]
   }
 }
+# Insertion and skew of clk over every register of both levels, against
+# the specification's limits at SS; the fast corner's figures are shown.
+with_output_to_variable latency_text {report_clock_latency -clock clk}
+set earliest ""
+set latest ""
+foreach line [split $latency_text "\n"] {
+  if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*$} $line -> low high]} {
+    if {$earliest eq "" || $low < $earliest} {
+      set earliest $low
+    }
+    if {$latest eq "" || $high > $latest} {
+      set latest $high
+    }
+  }
+}
+if {$latest eq ""} {
+  error "flat timing: no clock latency of clk found"
+}
+set skew [expr {$latest - $earliest}]
+foreach {label figure limit} [list "clock insertion" $latest 600.0 "clock skew" $skew 100.0] {
+  if {$corner eq "slow"} {
+    set mark [expr {$figure <= $limit ? "pass" : "FAIL"}]
+    if {$mark eq "FAIL"} {
+      set verdict FAIL
+    }
+  } else {
+    set mark info
+  }
+  puts $report [format "%-4s %-19s %8.1f ps against %.0f, registers of both levels" $mark $label $figure $limit]
+}
 puts $report "$verdict  flat $mode $corner"
 close $report
 
