@@ -63,17 +63,18 @@ proc budget {direction delay ports} {
 
 # Memory reads and returns
 # The top times rd* and ret* at 455 ps in and out of its die edge.  The
-# slice's outer edge lies on the die edge, so the top adds only its port
-# buffer and a few um of wire (30 ps at SS), and we keep 10 ps for the
-# difference between this slice's tap and the top's mean arrival:
-# 455 + 30 + 10 = 495 ps.
-budget input 495 [get_ports {rd_ready ret_valid ret_data[*]}]
-budget output 495 [get_ports {rd_valid rd_data[*] ret_ready}]
+# slice's outer edge lies on the die edge, so the top adds its port buffer
+# and a few um of wire (50 ps at SS).  The top counts from its registers'
+# mean arrival with the late derate, while this slice's registers are
+# timed from its tap with the early one; on about 500 ps of clock that
+# costs another 50 ps: 455 + 50 + 50 = 555 ps.
+budget input 555 [get_ports {rd_ready ret_valid ret_data[*]}]
+budget output 555 [get_ports {rd_valid rd_data[*] ret_ready}]
 
 # Sector output
-# The same split on the top's 365 ps: 365 + 30 + 10 = 405 ps.
-budget input 405 [get_ports sec_ready]
-budget output 405 [get_ports {sec_valid sec_data[*]}]
+# The same split on the top's 365 ps: 365 + 50 + 50 = 465 ps.
+budget input 465 [get_ports sec_ready]
+budget output 465 [get_ports {sec_valid sec_data[*]}]
 
 # Strip bus
 # Spine register to slice input register.  The top keeps 300 ps: the spine

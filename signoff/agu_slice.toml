@@ -30,16 +30,16 @@ model = ["sim/fakeram7_64x256.sv"]
 [[timing.port]]
 name = ["rd_*", "ret_*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.495]
-output_ns = [0.0, 0.495]
+input_ns = [0.0, 0.555]
+output_ns = [0.0, 0.555]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
 [[timing.port]]
 name = ["sec_*"]
 modes = ["func", "shift"]
-input_ns = [0.0, 0.405]
-output_ns = [0.0, 0.405]
+input_ns = [0.0, 0.465]
+output_ns = [0.0, 0.465]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
 
