@@ -196,3 +196,59 @@ proc clock_port {inst} {
   }
   return ""
 }
+
+# Orders flops by the clock net that reaches their CLK pin: the groups as
+# loop_order would take them by their centres, and each group's flops
+# along the same direction.  A hop inside a group then shares the clock
+# down to its leaf, and only the hops between groups see skew.
+proc leaf_order {flops middle_y} {
+  set groups [dict create]
+  foreach inst $flops {
+    dict lappend groups [[[$inst findITerm CLK] getNet] getName] $inst
+  }
+  set south {}
+  set north {}
+  dict for {net members} $groups {
+    set xs [lmap inst $members {lindex [inst_centre $inst] 0}]
+    set ys [lmap inst $members {lindex [inst_centre $inst] 1}]
+    set x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    if {$y < $middle_y} {
+      lappend south [list $x $net $members]
+    } else {
+      lappend north [list $x $net $members]
+    }
+  }
+  set order {}
+  foreach entry [lsort -real -index 0 [lsort -index 1 $south]] {
+    lappend order {*}[loop_order [lindex $entry 2] 1e9]
+  }
+  foreach entry [lsort -real -decreasing -index 0 [lsort -index 1 $north]] {
+    lappend order {*}[lreverse [loop_order [lindex $entry 2] 1e9]]
+  }
+  return $order
+}
+
+# Removes buffers that drive nothing any more, as restitching leaves them.
+proc remove_idle_buffers {} {
+  set removed 0
+  set again 1
+  while {$again} {
+    set again 0
+    foreach inst [$::block getInsts] {
+      if {![string match BUF* [[$inst getMaster] getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      if {$net eq "NULL" || ([llength [$net getITerms]] == 1 && ![llength [$net getBTerms]])} {
+        odb::dbInst_destroy $inst
+        if {$net ne "NULL"} {
+          odb::dbNet_destroy $net
+        }
+        incr removed
+        set again 1
+      }
+    }
+  }
+  return $removed
+}

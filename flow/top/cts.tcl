@@ -150,6 +150,26 @@ foreach name $top_trees {
 }
 detailed_placement
 
+# Chains again, by clock leaf
+# Stitched at placement by place alone, nearly every hop of the top's
+# chains crossed between leaves or gated branches and took a hold buffer
+# (6,845 of 13,616 hold chains in top run 12 ended on an SI pin).
+source flow/scan_procs.tcl
+set middle [expr {[microns [[$block getDieArea] yMax]] / 2}]
+set domains [dict create clk {} cfg_clk {}]
+foreach inst [scan_flops] {
+  dict lappend domains [clock_port $inst] $inst
+}
+foreach {clock chain} {clk 8 cfg_clk 9} {
+  set flops [leaf_order [dict get $domains $clock] $middle]
+  foreach inst $flops {
+    [$inst findITerm SI] disconnect
+  }
+  stitch_chain $flops "scan_in\[$chain\]" "scan_out\[$chain\]"
+  puts "cts: chain $chain of [llength $flops] flops restitched by clock leaf"
+}
+puts "cts: [remove_idle_buffers] idle buffers removed"
+
 # Constraints again, now that port budgets follow the tree
 set ::clock_tree_built 1
 read_sdc $::env(SDC_FILE)
@@ -173,6 +193,7 @@ global_connect
 # Reports
 estimate_parasitics -placement
 balance_taps $tap_cells
+legalize_tree
 write_tap_report $level_dir/${stage}_taps.txt
 report_clock_latency -clock clk
 report_clock_latency -clock cfg_clk

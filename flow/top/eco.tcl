@@ -17,7 +17,9 @@ puts "eco: before, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
 # The routed H-tree's branches differ by their detours; the taps' sizes
 # even that out, as at the tree stage but on extracted wires.
 global_route -start_incremental
+balance_halves $tap_cells
 balance_taps $tap_cells
+legalize_tree
 write_tap_report $level_dir/${stage}_balanced_taps.txt
 
 # Repairs, hold first with the delay cells
@@ -26,6 +28,19 @@ unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -hold -hold_margin 5
 set_dont_use [get_lib_cells {*/HB*}]
 repair_timing -setup
+
+# The scan enable's tree: after the hold buffers its SE pins in the spine
+# read 342 ps of slew against 320, behind BUFx2 cells with 41 loads, which
+# repair leaves alone under case analysis.  Every weaker buffer of the tree
+# takes the BUFx6f of its flavour.
+set upsized 0
+foreach inst [scan_enable_buffers] {
+  if {[regsub {^BUFx(2|3|4|4f|5)_} [[$inst getMaster] getName] BUFx6f_ stronger]} {
+    $inst swapMaster [[ord::get_db] findMaster $stronger]
+    incr upsized
+  }
+}
+puts "eco: $upsized buffers of the scan enable's tree made BUFx6f"
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

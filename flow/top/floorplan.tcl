@@ -13,7 +13,11 @@ set slice_height [microns [$slice_master getHeight]]
 # logic; the channels between slices in a row stay free of cells.  The east
 # margin is wider for the clock's trunk from the northeast corner.
 set edge_rows 5.4
-set spine 20.52
+
+# The spine is 14 rows high.  At 9.5 rows the router's stretch had more
+# nets than tracks once the hold buffers were in, and the routed top kept
+# 2,914 violations after its ECO.
+set spine 30.24
 set channel 8.0
 set west_margin 6.048
 set east_margin 12.096

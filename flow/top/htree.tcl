@@ -286,6 +286,7 @@ keep_htree_rules
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 balance_taps $tap_cells
+legalize_tree
 write_tap_report $level_dir/${stage}_taps.txt
 report_clock_latency -clock clk
 

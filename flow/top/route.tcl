@@ -20,7 +20,7 @@ report_worst_slack -min
 # Repair on the global routes; hold with the delay cells, then setup for
 # what hold took
 global_route -start_incremental
-repair_design
+repair_design -case_ports
 repair_timing -setup
 unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 repair_timing -hold -hold_margin 5
