@@ -2,6 +2,10 @@
 # the slice and the top.  The tools' command lines are in tools/tools.mk.
 
 THREADS ?= 4
+# The layout tools give the same result again only at the same thread
+# count, so each level keeps its own, whatever THREADS says.
+SLICE_THREADS = 4
+TOP_THREADS = 8
 BUILD ?= build
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 
@@ -12,7 +16,7 @@ include tools/tools.mk
         cts-slice route-slice eco-slice finish-slice gds-slice views-slice \
         picture-slice signoff-slice abstract-slice check-slice synth-top floorplan-top pdn-top scan-top \
         place-top htree-top cts-top route-top eco-top finish-top gds-top picture-top flat-timing \
-        signoff-top check-top check-floorplan-bad targets-slice targets-top targets-bad
+        signoff-top views-top check-top check-floorplan-bad targets-slice targets-top targets-bad
 
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SLICE_RTL ?= $(RTL)
@@ -91,7 +95,7 @@ $(1)/$(4).sig: $(5) flow/common.tcl $(3)/$(4).tcl $(7) $(PNR_HOOK_SDC) $(6) FORC
 $(1)/$(4).odb: $(1)/$(4).sig
 	@echo "$(4) of $(2)"; date +%s > $(1)/$(4).start
 	@DESIGN=$(2) LEVEL_DIR=$(1) STAGE=$(4) STAGE_INPUT=$(5) SDC_FILE=$(7) $(8) \
-	$(PNR) -log $(1)/$(4).log $(3)/$(4).tcl > /dev/null 2>$(1)/$(4).err \
+	$$(PNR) -log $(1)/$(4).log $(3)/$(4).tcl > /dev/null 2>$(1)/$(4).err \
 	  || { tail -30 $(1)/$(4).log; cat $(1)/$(4).err; exit 1; }
 	@echo "$(4): $$$$(( $$$$(date +%s) - $$$$(cat $(1)/$(4).start) )) s"
 endef
@@ -168,6 +172,10 @@ check-slice: $(SLICE)/place.odb
 	@python3 scripts/check_floorplan.py --level slice --def $(SLICE)/place.def \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) --flow flow/slice
 
+$(SLICE)/synth.v: override THREADS = $(SLICE_THREADS)
+$(SLICE)/%.odb: override THREADS = $(SLICE_THREADS)
+$(SLICE)/agu_slice_%.lib: override THREADS = $(SLICE_THREADS)
+
 # ---------------------------------------------------------------- top
 TOP = $(BUILD)/agu_top
 TOP_SETTINGS = $(VTS) $(SYNTH_DONT_USE) $(SYNTH_EFFORT)
@@ -189,6 +197,10 @@ $(TOP)/synth.v: $(TOP)/synth.sig
 	$(SYNTH) > $(TOP)/synth.log 2>&1 || { tail -30 $(TOP)/synth.log; exit 1; }
 	@$(SYNTH_CLOCK_LINE) $(TOP)/synth.log | tail -1
 	@echo "synthesis: $$(( $$(date +%s) - $$(cat $(TOP)/synth.start) )) s"
+
+$(TOP)/synth.v: override THREADS = $(TOP_THREADS)
+$(TOP)/%.odb: override THREADS = $(TOP_THREADS)
+$(TOP)/agu_top_%.lib: override THREADS = $(TOP_THREADS)
 
 # The top reads the slice's views beside the kit's.
 TOP_VIEWS = EXTRA_LEFS=$(SLICE)/agu_slice.lef EXTRA_SLOW_LIBS=$(SLICE)/agu_slice_slow.lib \
@@ -233,6 +245,23 @@ $(TOP)/final.gds: $(TOP)/finish.odb $(SLICE)/final.gds flow/gds.py
 	  $(SLICE)/agu_slice.lef --gds $(CELL_GDS) $(SLICE)/final.gds --lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
 	  --top agu_top --empty fakeram7_64x256 --out $@ > $(TOP)/gds.log 2>&1 || { cat $(TOP)/gds.log; exit 1; }
 	@cat $(TOP)/gds.log
+
+# Views of the finished top for chip integration, one corner a session
+TOP_HANDOFF_VIEWS = $(TOP)/agu_top.lef $(TOP)/agu_top_slow.lib $(TOP)/agu_top_fast.lib $(TOP)/agu_top_typical.lib
+views-top: $(TOP_HANDOFF_VIEWS)
+
+$(TOP)/views.sig: $(TOP)/finish.odb $(SLICE_VIEWS) flow/common.tcl flow/top/views.tcl constraints/agu_top.sdc FORCE
+	$(call stamp,$(VTS))
+
+$(TOP)/agu_top_%.lib: $(TOP)/views.sig
+	@echo "$* view of agu_top"
+	@DESIGN=agu_top LEVEL_DIR=$(TOP) STAGE=views_$* STAGE_INPUT=$(TOP)/final.odb \
+	SDC_FILE=constraints/agu_top.sdc SDC_NO_DRIVERS=1 CORNERS=$* $(TOP_VIEWS) \
+	EXTRA_TYPICAL_LIBS=$(SLICE)/agu_slice_typical.lib \
+	$(PNR) -log $(TOP)/views_$*.log flow/top/views.tcl > /dev/null 2>$(TOP)/views_$*.err \
+	  || { tail -30 $(TOP)/views_$*.log; exit 1; }
+
+$(TOP)/agu_top.lef: $(TOP)/agu_top_slow.lib
 
 picture-top: doc/images/agu_top.png
 

@@ -22,11 +22,11 @@ signoff:
 # Hand-off views of both levels
 HANDOFF = $(BUILD)/handoff
 
-handoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds $(FLAT)/agu_slice.v $(FLAT)/agu_top.v
+handoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds $(TOP_HANDOFF_VIEWS) $(FLAT)/agu_slice.v $(FLAT)/agu_top.v
 	@mkdir -p $(HANDOFF)
 	cp $(SLICE)/final.gds $(HANDOFF)/agu_slice.gds
 	cp $(TOP)/final.gds $(HANDOFF)/agu_top.gds
-	cp $(SLICE_VIEWS) $(HANDOFF)/
+	cp $(SLICE_VIEWS) $(TOP_HANDOFF_VIEWS) $(HANDOFF)/
 	cp $(FLAT)/agu_slice.v $(FLAT)/agu_slice.spef $(FLAT)/agu_top.v $(FLAT)/agu_top.spef $(HANDOFF)/
 	cp constraints/agu_slice.sdc constraints/agu_top.sdc $(HANDOFF)/
 	@ls -l $(HANDOFF)
