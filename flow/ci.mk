@@ -142,8 +142,9 @@ CI_STEPS = ci-model ci-function-slice ci-function-top place-slice equiv-slice ea
   check-slice check-floorplan-bad
 # Mutants run at the top alone, whose mutants reach into the slices too: the
 # slice's took 6 minutes and the top's 27, more than CI can spend on both.
-CI_SLICE_CHECKS ?= lock,design,bench
-CI_TOP_CHECKS ?= lock,design,bench,mutants
+# Coverage runs from RTL freeze on.
+CI_SLICE_CHECKS ?= lock,design,bench,coverage
+CI_TOP_CHECKS ?= lock,design,bench,coverage,mutants
 
 ci-model:
 	@if [ -f model/test_agu_model.py ]; then python3 model/test_agu_model.py; else echo "no model test"; fi

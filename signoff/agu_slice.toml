@@ -125,3 +125,8 @@ reason = "reserved bits of the ring record, and sectors 1 and 3, which a sending
 what = "constant_output"
 names = ["ring_out_data[1]", "ring_out_data[3]", "ring_out_data[71]", "ring_out_data[70]", "ring_out_data[69]", "ring_out_data[68]", "ring_out_data[67]", "ring_out_data[66]", "ring_out_data[65]", "ring_out_data[64]", "ring_out_data[63]", "ring_out_data[62]", "ring_out_data[61]", "ring_out_data[60]", "ring_out_data[59]", "ring_out_data[58]", "ring_out_data[57]", "ring_out_data[56]", "ring_out_data[55]", "ring_out_data[54]", "ring_out_data[53]", "ring_out_data[52]", "ring_out_data[51]", "ring_out_data[50]", "ring_out_data[49]", "ring_out_data[48]", "ring_out_data[47]", "ring_out_data[46]", "ring_out_data[45]", "ring_out_data[44]", "ring_out_data[43]", "ring_out_data[42]"]
 reason = "bits 71:42 of the ring record are reserved as 0, and of its sector bits only k = 0 and 2 can be set (Interface specification, Ring record)"
+
+# The outline fixed at RTL freeze: 146.448 x 146.880 um of core
+[[goal]]
+figure = "core_area_um2"
+max = 21510.3
