@@ -85,8 +85,9 @@ First round
      - serious
      - Every port delay counts from the mean clock arrival at the registers,
        and slice budgets are corrected by each tap's arrival.
-     - sign-off timing at the top and flat timing (top runs 07 and 08);
-       setup at SS is still open
+     - sign-off timing at the top (top run 13: setup met in both modes,
+       hold 8.3 ps short at FF on 8 port paths, still open) and flat timing
+       (top run 12: setup and hold met)
    * - 9
      - With a registered reset handed to the slices, their valid and ready
        outputs keep transferring two edges into reset, and a gated register
@@ -115,15 +116,16 @@ First round
      - moderate
      - LVT clock buffers, with at most 380 ps to the taps and 200 ps inside a
        slice.
-     - tap report (top run 05): 424.5 ps from the pin to the taps, still
-       open
+     - tap report (top run 13): 379.6 ps from the pin to the taps; flat
+       timing (top run 12) reads 661.6 ps to the latest register, still open
    * - 13
      - Top registers clocked at the pair point arrive about 93 ps before the
        slice taps.
      - moderate
      - Four more taps, one at each column point, at the depth of the slice
        taps.
-     - tap report (top run 05): twelve taps within 3.6 ps at SS
+     - tap report (top run 13): twelve taps within 4.5 ps at SS and
+       12.8 ps at FF
    * - 14
      - The macro's signal pins lie on a 46.8 um edge, not a short edge.
      - minor

@@ -192,8 +192,8 @@ edge, so the east column is placed as drawn and the west column is mirrored,
 and both face the logic between them. Rows stop 6 um short of a pin edge,
 which gives the router a channel to reach the pins at the M4 pitch.
 
-The outline was fixed at RTL freeze from the frozen netlist (``TRACKED_LINES``
-at 58). Placed on the first, smaller outline, its cells with the scan swap and
+The RTL was frozen at commit acf32de. The outline was fixed then from the
+frozen netlist (``TRACKED_LINES`` at 58). Placed on the first, smaller outline, its cells with the scan swap and
 the placement's repair buffers took 5,156 um2, and the four macros take
 6,224 um2. At 53% utilization that is a core of 21,472 um2, which on the row
 and track grid becomes 146.448 x 146.880 um (52.9%), in a die of
@@ -209,12 +209,14 @@ and slices 4 to 7 east to west in the south row, turned by 180 degrees so that
 their outer edge faces south. Every ring link then joins neighbours, and the
 links from slice 3 to 4 and from 7 to 0 cross the spine at the east and west
 ends. Channels between slices in a row are 8 um and hold no cells. The spine
-between the rows is 20.52 um high and holds the top's own logic: the register
+between the rows is 30.24 um (14 rows) high and holds the top's own logic: the register
 port and the level table at the west end beside their pins, the router next to
 them, then the spine registers of each bus under their own slice. The strip
-buses run east on M6 over the slices, which route only up to M5.
+buses run east on M6 over the slices, which route only up to M5. A spine of
+20.52 um left more nets than tracks over the router once the hold buffers were
+in, and its routed top kept 2,914 violations after the ECO (top run 10).
 
-The die is 635.04 x 330.48 um: a 6 um west margin, four slices with three
+The die is 635.04 x 339.12 um: a 6 um west margin, four slices with three
 channels, and a 12 um east margin for the clock's trunk down from the
 northeast corner, by two rows of slices, the spine and 5.4 um at the north and
 south edges for the port buffers. Each read, return and output pin of the top
@@ -250,15 +252,18 @@ Port budgets of the slice
 
 The slice's ports are budgeted from the top's. The read, return and output
 ports go straight from the slice's outer edge to the die edge, so the top
-spends only its port buffer and a few microns of wire (30 ps at SS) and we
-keep 10 ps for the difference between a slice's tap and the top's mean
-arrival. The strip bus and the ring are register to register at the top.
+spends its port buffer and a few microns of wire (about 50 ps at SS). The top
+counts its port delays from its own registers' mean clock arrival with the
+late derate, while the slice's registers are timed from their tap with the
+early one. On about 500 ps of clock that costs another 50 ps (49 ps at the
+top's clock-tree stage in run top_09), so each budget grows by 100 ps. The
+strip bus and the ring are register to register at the top.
 
 ==============================  ==========  ===========  ==========================================
 ports                           input (ps)  output (ps)  derivation
 ==============================  ==========  ===========  ==========================================
-``rd_*``, ``ret_*``             495         495          455 at the top + 30 + 10
-``sec_*``                       405         405          365 at the top + 30 + 10
+``rd_*``, ``ret_*``             555         555          455 at the top + 50 + 50
+``sec_*``                       465         465          365 at the top + 50 + 50
 ``strip_*``                     300         300          spine register clock to output 60, up to
                                                          150 um of wire 200, margin 40
 ``ring_in_*``, ``ring_out_*``   500         450          slice s drives by 432 ps, the link's wire

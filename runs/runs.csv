@@ -26,3 +26,11 @@ top_04,first route,route,-450.8,-308454.2,-42.7,,0,7001.0,H-tree at least width:
 top_05,taps evened out on extracted wires,finish,-525.4,-341749.7,1.2,,0,7096.4,taps 3.6 ps apart; 16518 hold buffers (18.1%); layout tool figures
 top_06,denser grid and taps at global route,route,,,,,,,not adopted: slowest tap 498.5 ps at global route; drop 1.33%
 top_07,flat timing of both levels,finish,-203.6,,5.4,,,,flat in OpenSTA: hold met at SS and FF in both modes; ring links +74.9 ps hold at FF
+slice_13w,whole sign-off at TRACKED_LINES 58,signoff,43.1,0.0,12.7,0,0,5306.4,SIGNOFF PASS: 27 passed; utilization 57.2%
+slice_14,outline fixed at 53% of the placed cells,finish,0.0,0.0,,0,0,5335.0,placed 51.3% and routed 53.7%; layout tool figures
+slice_15,rd ret sec budgets +60 ps (whole sign-off with --record),signoff,23.8,0.0,12.1,0,0,5339.8,SIGNOFF PASS: 27 passed; utilization 54.0%
+top_09,scan_in setup false in func; strip_valid from its register; trees at the slices' mean,cts,-66.9,-10038.0,,,,,route stopped on a tap grown over a tap cell
+top_10,slice run 15 views with a 20.52 um spine,eco,-671.8,-989382.0,-57.2,0,2914,,ECO route kept 2914 violations over the router; extraction refused the layout
+top_11,spine 30.24 um,finish,0.1,0.0,0.1,0,0,,sign-off timing: setup +0.1 ps SS and hold +0.1 ps FF; 82 SE pins over slew; taps 35.6 ps apart
+top_12,tree halves balanced in the ECO; flat timing,finish,24.2,0.0,11.7,0,0,6176.0,flat figures; taps 5.0 / 13.2 ps; insertion 661.6 ps; skew 175.5 ps; hold buffers 16.2%
+top_13,chains restitched by clock leaf; scan enable tree at BUFx6f,finish,12.8,0.0,-8.3,0,0,5580.0,sign-off timing; slew passes; hold buffers 8.5%; taps 4.5 / 12.8 ps
