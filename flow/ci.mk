@@ -64,38 +64,36 @@ equiv-fault: $(SLICE)/place_fault.v
 	else echo "FAIL  the changed netlist ended with exit $$status, not 1"; exit 1; fi
 
 # ---------------------------------------------------------------- scan shift
-# Every chain of both levels' placed netlists, with lengths and inversions
-# traced from the netlists
+# Every chain of both levels' final netlists (those that flat timing reads),
+# with lengths and inversions traced from the netlists.  The top's chains
+# are stitched again by clock leaf after its tree, so its placed netlist no
+# longer holds them.
 SCAN = $(BUILD)/scan
 SCAN_SIM = SIM_MODELS=$(BUILD)/sim_models $(SCAN_SHIFT)
 
-$(TOP)/place.v: $(TOP)/place.odb scripts/stage_netlist.tcl
-	@STAGE_INPUT=$< NETLIST=$@ $(PNR) scripts/stage_netlist.tcl > $(TOP)/place_netlist.log 2>&1 \
-	  || { tail -5 $(TOP)/place_netlist.log; exit 1; }
-
-$(SCAN)/agu_slice.chains: $(SLICE)/place.v scripts/scan_chains.py
+$(SCAN)/agu_slice.chains: $(FLAT)/agu_slice.v scripts/scan_chains.py
 	@mkdir -p $(@D)
 	@python3 scripts/scan_chains.py trace $< agu_slice --out $@
 
-$(SCAN)/agu_top.chains: $(TOP)/place.v $(SLICE)/place.v scripts/scan_chains.py
+$(SCAN)/agu_top.chains: $(FLAT)/agu_top.v $(FLAT)/agu_slice.v scripts/scan_chains.py
 	@mkdir -p $(@D)
-	@python3 scripts/scan_chains.py trace $< agu_top --block $(SLICE)/place.v agu_slice --out $@
+	@python3 scripts/scan_chains.py trace $< agu_top --block $(FLAT)/agu_slice.v agu_slice --out $@
 
 scan-sim: $(SCAN)/agu_slice.chains $(SCAN)/agu_top.chains tests/scan/scan_tb.sv
-	@$(SCAN_SIM) scan_slice_tb $(SCAN)/agu_slice.chains $(SCAN)/agu_slice.log $(SLICE)/place.v
-	@$(SCAN_SIM) scan_top_tb $(SCAN)/agu_top.chains $(SCAN)/agu_top.log $(TOP)/place.v $(SLICE)/place.v
+	@$(SCAN_SIM) scan_slice_tb $(SCAN)/agu_slice.chains $(SCAN)/agu_slice.log $(FLAT)/agu_slice.v
+	@$(SCAN_SIM) scan_top_tb $(SCAN)/agu_top.chains $(SCAN)/agu_top.log $(FLAT)/agu_top.v $(FLAT)/agu_slice.v
 
 # One stitch of the slice cut halfway along: the trace must refuse the copy,
 # and the shift, which takes the chain's figures from the whole netlist,
 # must fail on it.
-$(SCAN)/place_cut.v: $(SLICE)/place.v scripts/scan_chains.py
+$(SCAN)/final_cut.v: $(FLAT)/agu_slice.v scripts/scan_chains.py
 	@mkdir -p $(@D)
 	@python3 scripts/scan_chains.py cut $< agu_slice --out $@
 
-scan-sim-fault: $(SCAN)/place_cut.v $(SCAN)/agu_slice.chains tests/scan/scan_tb.sv
-	@if python3 scripts/scan_chains.py trace $(SCAN)/place_cut.v agu_slice --out $(SCAN)/cut.chains; then \
+scan-sim-fault: $(SCAN)/final_cut.v $(SCAN)/agu_slice.chains tests/scan/scan_tb.sv
+	@if python3 scripts/scan_chains.py trace $(SCAN)/final_cut.v agu_slice --out $(SCAN)/cut.chains; then \
 	  echo "FAIL  the trace took the cut chain"; exit 1; fi
-	@if $(SCAN_SIM) scan_slice_tb $(SCAN)/agu_slice.chains $(SCAN)/cut.log $(SCAN)/place_cut.v; then \
+	@if $(SCAN_SIM) scan_slice_tb $(SCAN)/agu_slice.chains $(SCAN)/cut.log $(SCAN)/final_cut.v; then \
 	  echo "FAIL  the shift passed the cut chain"; exit 1; fi
 	@echo "pass  the trace and the shift both failed on the cut chain"
 
