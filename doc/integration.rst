@@ -67,10 +67,12 @@ Hand-off views
 ``make handoff`` collects into ``build/handoff/`` the GDS of both levels, the
 slice's LEF and its Liberty at the slow, typical and fast corners, the routed
 netlist and SPEF of each level, and the constraints of each level (one file a
-level, whose mode the variable ``SIGNOFF_MODE`` selects). ASAP7 has one set of
-extraction rules, so one SPEF serves both corners. The top's own LEF and
-Liberty are not written yet. The slice's Liberty is
-written from its routed and extracted layout, one corner a session, from
-constraints without a port driver. The macro's Liberty has a typical view
+level, whose mode the variable ``SIGNOFF_MODE`` selects), and the top's own
+LEF and Liberty at the three corners. ASAP7 has one set of extraction rules,
+so one SPEF serves both corners. Each Liberty view is written from the routed
+and extracted layout, one corner a session, from constraints without a port
+driver. The top's LEF carries its M9 straps as supply pins; the bumps of the
+plan stand 50 um apart for each rail, in rows along the spine's middle, with
+the VSS bumps 25 um east of the VDD bumps. The die is 635.04 x 339.12 um. The macro's Liberty has a typical view
 only, so every figure that rests on it carries a 10% derate and is an
 estimate.
