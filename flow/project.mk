@@ -10,14 +10,10 @@ model:
 
 # Every level to GDS, the sign-off command on each, then the project's own
 # checks.  The slice's whole run comes first: the top's levels check reads it.
+# Every check runs even when one before it fails, and make fails at the end.
 signoff:
-	$(MAKE) signoff-slice
-	$(MAKE) signoff-top
-	$(MAKE) flat-timing
-	$(MAKE) targets-slice targets-top targets-bad
-	$(MAKE) check-top
-	$(MAKE) scan-sim
-	$(MAKE) xcheck
+	$(MAKE) -k signoff-slice signoff-top flat-timing drop-top targets-slice targets-top targets-bad \
+	  check-top scan-sim xcheck
 
 # Hand-off views of both levels
 HANDOFF = $(BUILD)/handoff
