@@ -297,8 +297,10 @@ $(FLAT)/%.txt: $(FLAT)/agu_top.v $(FLAT)/agu_slice.v scripts/flat_timing.tcl con
 signoff-top: $(TOP)/synth.v $(TOP)/finish.odb $(TOP)/final.gds
 	signoff run signoff/agu_top.toml -j 4 -D build=$(BUILD) --out $(BUILD)/signoff/agu_top
 
-check-top: $(TOP)/place.odb
-	@python3 scripts/check_floorplan.py --level top --def $(TOP)/place.def \
+# The top's chains are stitched again after its tree, so the check reads
+# the finished top.
+check-top: $(TOP)/finish.odb
+	@python3 scripts/check_floorplan.py --level top --def $(TOP)/final.def \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(SLICE)/agu_slice.lef --flow flow/top
 
 # The checker must fail on a slice whose west macros face the wall, with a

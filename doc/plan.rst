@@ -232,10 +232,18 @@ between columns 1 and 2, and then through three balanced levels to the column
 pairs, to the columns, and up and down to the two slices' clock pins. Four
 more taps, one at each column point after its last buffer and at the same
 depth as the slice taps, clock the top's own registers through trees balanced
-to the slices' internal insertion. The corner entry puts about 710 um of wire
+to the slices' mean register arrival, which the slice's views stage writes at
+each corner (200 ps at SS). The corner entry puts about 710 um of wire
 between the pin and a tap, so the insertion is split as at most 380 ps from
 the pin to the taps and at most 200 ps from a tap to a register, against the
 600 ps limit. Buffers are LVT.
+
+Routing moves the taps apart: the two halves of the tree below the root take
+different detours, and the east half arrived 30 ps early in top run 11. The
+ECO therefore sizes the last buffer of each half on extracted wires, then each
+tap. The top's scan chains are stitched again by clock leaf once the trees
+stand, so that a hop between neighbouring flops shares its clock down to the
+leaf and needs no hold buffer.
 
 ``cfg_clk`` enters on the west edge and clocks only the register port's
 ``cfg_clk`` side (77 registers). The two clocks are asynchronous. The only
@@ -280,8 +288,8 @@ inside ``clk`` are these, with the argument that makes each safe.
 
 - Setup from ``scan_in`` is false in ``func``. Case analysis holds
   ``scan_en`` at 0, and every scan flop's SE pin is driven from ``scan_en``
-  through buffers only (the floorplan check traces this on the placed netlist
-  of both levels). A flop with SE low captures its D pin, so a value on a
+  through buffers only (the floorplan check traces this on the slice's
+  placed netlist and on the finished top). A flop with SE low captures its D pin, so a value on a
   chain's first SI pin never reaches a register in ``func``. The hold check
   of those paths stays, and ``shift`` times them in full.
 - Paths to ``scan_out`` are false in ``func`` for the same reason: the
