@@ -55,3 +55,9 @@ At the layout tool's reading one path, ``rd_ready`` to
 with 23.8 ps to spare. The project's targets script reads 53.7% utilization
 (cells, taps and macros over the core), 6.4% of the cell area in hold
 buffers and no SLVT cells.
+
+The same layout, rebuilt by the flow of commit bbdf69c into the project's
+own build folder (its DEF and GDS byte for byte the same), was run whole
+again so that the top's levels check can find the run by its GDS:
+``SIGNOFF PASS agu_slice: 28 passed``, the outline goal (core area at most
+21,510.3 um2) included.
