@@ -35,3 +35,4 @@ top_11,spine 30.24 um,finish,0.1,0.0,0.1,0,0,,sign-off timing: setup +0.1 ps SS 
 top_12,tree halves balanced in the ECO; flat timing,finish,24.2,0.0,11.7,0,0,6176.0,flat figures; taps 5.0 / 13.2 ps; insertion 661.6 ps; skew 175.5 ps; hold buffers 16.2%
 top_13,chains restitched by clock leaf; scan enable tree at BUFx6f,finish,12.8,0.0,-8.3,0,0,5580.0,sign-off timing; slew passes; hold buffers 8.5%; taps 4.5 / 12.8 ps
 slice_15w,run 15 layout rebuilt in the project build folder (whole sign-off with --record),signoff,23.8,0.0,12.1,0,0,5339.8,SIGNOFF PASS: 28 passed with the outline goal
+top_13w,whole sign-off of run 13 after slice run 15w (with --record),signoff,12.8,0.0,-8.3,0,0,5580.3,SIGNOFF OPEN: 27 passed; open ir and slack (pending); drc 0 judged markers

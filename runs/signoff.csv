@@ -17,3 +17,21 @@ agu_slice,setup_slack_ns,0.023767
 agu_slice,synth_cells,23688
 agu_slice,timed_endpoints,31829
 agu_slice,wire_length_um,292266
+agu_top,bench_first_read_cycles,11
+agu_top,bench_misaligned_sectors_per_kcycle,1000
+agu_top,bench_request_window_cycles,64
+agu_top,bench_sectors_per_kcycle,1000
+agu_top,bench_two_macro_sectors_per_kcycle,928
+agu_top,cell_area_um2,5580.31
+agu_top,core_area_um2,213401
+agu_top,die_area_um2,215355
+agu_top,excepted_endpoints,1052
+agu_top,exceptions,11
+agu_top,hold_slack_ns,-0.008299
+agu_top,max_delays_ns,37.727
+agu_top,period_ns,0.909
+agu_top,power_mw,335.747
+agu_top,setup_slack_ns,0.01284
+agu_top,synth_cells,16822
+agu_top,timed_endpoints,45940
+agu_top,wire_length_um,354531

@@ -52,8 +52,8 @@ Static drop                     0.15%           0.15%
 
 At the layout tool's reading one path, ``rd_ready`` to
 ``u_read_issue.level[2]``, stayed 9.6 ps short; sign-off read the slice
-with 23.8 ps to spare. The project's targets script reads 53.7% utilization
-(cells, taps and macros over the core), 6.4% of the cell area in hold
+with 23.8 ps to spare. The project's targets script reads 54.0% utilization
+(cells, taps and macros over the core), 6.7% of the cell area in hold
 buffers and no SLVT cells.
 
 The same layout, rebuilt by the flow of commit bbdf69c into the project's

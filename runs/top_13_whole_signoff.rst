@@ -110,3 +110,48 @@ Power (workload, both levels)   335.7 mW
 Wire length                     354531 um
 DRC violations (judged rules)   0
 ==============================  ==============
+
+The second whole run (``-j 13``, 56 minutes), after the slice's run 15w,
+reads the slice's run by its GDS and passes levels::
+
+  PASS  lock         2 of 2 items passed, 0 s
+  N/A   frozen       the configuration freezes nothing
+  N/A   rebuilt      no [[rebuilt]] view is listed
+  PASS  size         2 of 2 items passed, 31 s
+  PASS  structure    6 of 6 items passed, 34 s
+  PASS  design       14 of 14 items passed, 61 s
+  N/A   antenna      the kit has no antenna rules
+  PASS  bench        16 of 16 items passed, 86 s
+  PASS  crossings    9 of 9 items passed, 100 s
+  PASS  equiv        6 of 6 items passed, 109 s
+  PASS  coverage     3 of 3 items passed, 119 s
+  PASS  rtl          6 of 6 items passed, 146 s
+  PASS  placement    4 of 4 items passed, 268 s
+  PASS  grid         7 of 7 items passed, 332 s
+  PASS  gatesim      24 of 24 items passed, 336 s
+  PASS  parasitics   3 of 3 items passed, 342 s
+  PASS  electrical   13 of 13 items passed, 344 s
+  PASS  corners      11 of 11 items passed, 348 s
+  OPEN  slack        38 of 42 items passed, 350 s
+  PASS  macros       7 of 7 items passed, 429 s
+  PASS  power        4 of 4 items passed, 576 s
+  PASS  routing      6 of 6 items passed, 805 s
+  OPEN  ir           0 of 2 items passed, 970 s
+  PASS  lvs          7 of 7 items passed, 1128 s
+  PASS  mutants      2 of 2 items passed, 1306 s
+  PASS  clocks       16 of 16 items passed, 2071 s
+  PASS  exceptions   3 of 3 items passed, 2071 s
+  PASS  constrained  19 of 19 items passed, 2072 s
+  PASS  sdc          21 of 21 items passed, 2082 s
+  PASS  drc          3 of 3 items passed, 3242 s
+  PASS  levels       1 of 1 items passed, 0 s
+  PASS  goals        2 of 2 items passed, 0 s
+  N/A   faults       no [[fault]] is listed for this run
+  N/A   record       18 figures were written to runs/signoff.csv, not compared
+  SIGNOFF OPEN agu_top (not signed off): 27 passed; open: ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its figures equal the first run's, and the levels check counts 205,289 cells
+over both levels (the plan's estimate is about 206,000). The two open checks stand under their
+pending rows: hold at TT and FF on the port paths above, and the drop as a
+``tool:`` row, with the project's ``make drop-top`` standing in (0.83% on
+VDD, 1.53% on VSS, also over the top's 1.5%).
