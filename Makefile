@@ -104,10 +104,10 @@ $(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,floorplan,$(SLICE)/synth.v
 $(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,pdn,$(SLICE)/floorplan.odb,,constraints/agu_slice.sdc))
 $(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,scan,$(SLICE)/pdn.odb,,constraints/agu_slice.sdc))
 $(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,place,$(SLICE)/scan.odb,,constraints/agu_slice.sdc))
-$(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,cts,$(SLICE)/place.odb,flow/report_procs.tcl $(PNR_HOOK_REPAIR) tools/tools.mk,constraints/agu_slice.sdc))
-$(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,route,$(SLICE)/cts.odb,flow/report_procs.tcl $(PNR_HOOK_REPAIR),constraints/agu_slice.sdc))
-$(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,eco,$(SLICE)/route.odb,flow/report_procs.tcl $(PNR_HOOK_REPAIR),constraints/agu_slice.sdc))
-$(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,finish,$(SLICE)/eco.odb,flow/report_procs.tcl $(PNR_HOOK_FINISH),constraints/agu_slice.sdc))
+$(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,cts,$(SLICE)/place.odb,flow/report_procs.tcl flow/route_procs.tcl $(PNR_HOOK_REPAIR) tools/tools.mk,constraints/agu_slice.sdc))
+$(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,route,$(SLICE)/cts.odb,flow/report_procs.tcl flow/route_procs.tcl $(PNR_HOOK_REPAIR),constraints/agu_slice.sdc))
+$(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,eco,$(SLICE)/route.odb,flow/report_procs.tcl flow/route_procs.tcl $(PNR_HOOK_REPAIR),constraints/agu_slice.sdc))
+$(eval $(call pnr_stage,$(SLICE),agu_slice,flow/slice,finish,$(SLICE)/eco.odb,flow/report_procs.tcl flow/route_procs.tcl $(PNR_HOOK_FINISH),constraints/agu_slice.sdc))
 
 floorplan-slice: $(SLICE)/floorplan.odb
 pdn-slice: $(SLICE)/pdn.odb
@@ -220,10 +220,10 @@ place-top: $(TOP)/place.odb
 # own trees under its four taps
 TOP_CLOCK = scripts/tap_report.tcl flow/top/clock_procs.tcl $(PNR_HOOK_HTREE)
 $(eval $(call pnr_stage,$(TOP),agu_top,flow/top,htree,$(TOP)/place.odb,$(SLICE_VIEWS) $(TOP_CLOCK),constraints/agu_top.sdc,$(TOP_VIEWS)))
-$(eval $(call pnr_stage,$(TOP),agu_top,flow/top,cts,$(TOP)/htree.odb,$(SLICE_VIEWS) $(TOP_CLOCK) flow/report_procs.tcl $(PNR_HOOK_REPAIR),constraints/agu_top.sdc,$(TOP_VIEWS)))
-$(eval $(call pnr_stage,$(TOP),agu_top,flow/top,route,$(TOP)/cts.odb,$(SLICE_VIEWS) $(TOP_CLOCK) flow/report_procs.tcl $(PNR_HOOK_REPAIR),constraints/agu_top.sdc,$(TOP_VIEWS)))
-$(eval $(call pnr_stage,$(TOP),agu_top,flow/top,eco,$(TOP)/route.odb,$(SLICE_VIEWS) $(TOP_CLOCK) flow/report_procs.tcl $(PNR_HOOK_REPAIR),constraints/agu_top.sdc,$(TOP_VIEWS)))
-$(eval $(call pnr_stage,$(TOP),agu_top,flow/top,finish,$(TOP)/eco.odb,$(SLICE_VIEWS) $(TOP_CLOCK) flow/report_procs.tcl $(PNR_HOOK_FINISH),constraints/agu_top.sdc,$(TOP_VIEWS)))
+$(eval $(call pnr_stage,$(TOP),agu_top,flow/top,cts,$(TOP)/htree.odb,$(SLICE_VIEWS) $(TOP_CLOCK) flow/report_procs.tcl flow/route_procs.tcl $(PNR_HOOK_REPAIR),constraints/agu_top.sdc,$(TOP_VIEWS)))
+$(eval $(call pnr_stage,$(TOP),agu_top,flow/top,route,$(TOP)/cts.odb,$(SLICE_VIEWS) $(TOP_CLOCK) flow/report_procs.tcl flow/route_procs.tcl $(PNR_HOOK_REPAIR),constraints/agu_top.sdc,$(TOP_VIEWS)))
+$(eval $(call pnr_stage,$(TOP),agu_top,flow/top,eco,$(TOP)/route.odb,$(SLICE_VIEWS) $(TOP_CLOCK) flow/report_procs.tcl flow/route_procs.tcl $(PNR_HOOK_REPAIR),constraints/agu_top.sdc,$(TOP_VIEWS)))
+$(eval $(call pnr_stage,$(TOP),agu_top,flow/top,finish,$(TOP)/eco.odb,$(SLICE_VIEWS) $(TOP_CLOCK) flow/report_procs.tcl flow/route_procs.tcl $(PNR_HOOK_FINISH),constraints/agu_top.sdc,$(TOP_VIEWS)))
 
 htree-top: $(TOP)/htree.odb
 	@cat $(TOP)/htree_taps.txt

@@ -1,6 +1,7 @@
 # Slice clock tree, then setup and hold repair on the tree's latencies
 source flow/common.tcl
 source flow/report_procs.tcl
+source flow/route_procs.tcl
 source $::env(PNR_HOOK_REPAIR)
 
 set_routing_layers -signal M2-M5 -clock M4-M5
@@ -114,14 +115,8 @@ repair_design
 repair_timing -setup
 
 # Hold
-# Inputs from the ports and into the SRAMs need 30 to 50 ps each.  The HB
-# delay cells give about two buffers' delay for the area of one, so hold
-# repair may use them, though the rest of the flow leaves fractional drives
-# out.  Hold gets 5 ps over the SDC's margin, since flat timing at the top
-# reads hold inside the slice 4 to 6 ps worse than the slice alone does.
-unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-repair_timing -hold -hold_margin 5
-set_dont_use [get_lib_cells {*/HB*}]
+# Inputs from the ports and into the SRAMs need 30 to 50 ps each.
+repair_hold
 
 # Setup once more, for what hold repair took
 repair_timing -setup

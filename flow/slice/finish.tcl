@@ -2,6 +2,7 @@
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/report_procs.tcl
+source flow/route_procs.tcl
 
 # Summary before the fillers, on the ECO stage's extraction
 read_spef $level_dir/eco.spef
@@ -21,9 +22,7 @@ write_def $level_dir/final.def
 write_db $level_dir/final.odb
 save_stage
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/final.spef
-read_spef $level_dir/final.spef
+extract_stage final
 report_worst_slack -max
 report_worst_slack -min
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end

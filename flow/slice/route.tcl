@@ -2,6 +2,7 @@
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/report_procs.tcl
+source flow/route_procs.tcl
 source $::env(PNR_HOOK_REPAIR)
 
 # Signals stay on M2 to M5 (the cells' pins are reached on M1), clocks on
@@ -9,39 +10,18 @@ source $::env(PNR_HOOK_REPAIR)
 set_routing_layers -signal M2-M5 -clock M4-M5
 set_global_routing_layer_adjustment M2-M5 0.25
 
-# Global route
-global_route -congestion_report_file $level_dir/route_congestion.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-
-# Repair on the global routes; hold as at the tree, with the delay cells
-global_route -start_incremental
-repair_design
-repair_timing -setup
-unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-repair_timing -hold -hold_margin 5
-set_dont_use [get_lib_cells {*/HB*}]
-repair_timing -setup
-detailed_placement
-check_placement
-global_route -end_incremental
-global_connect
+route_global
+repair_global_routes
 
 estimate_parasitics -global_routing
 report_stage slow
 report_worst_slack -min
 check_antennas
 
-# Detailed route
-detailed_route -output_drc $level_dir/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M5
+route_detail M5 $level_dir/route_drc.rpt
 save_stage
 
-# Timing on extracted wires, after the checkpoint since extraction drops the
-# router's patches
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/$stage.spef
-read_spef $level_dir/$stage.spef
+extract_stage
 report_stage slow
 report_worst_slack -min
 report_checks -path_delay min -scenes fast -group_path_count 5 -format end

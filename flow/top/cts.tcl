@@ -3,6 +3,7 @@
 source flow/common.tcl
 source scripts/tap_report.tcl
 source flow/top/clock_procs.tcl
+source flow/route_procs.tcl
 
 set tree_cells {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
   BUFx16f_ASAP7_75t_L}
@@ -182,9 +183,7 @@ estimate_parasitics -placement
 # back what hold took.
 source $::env(PNR_HOOK_REPAIR)
 repair_timing -setup
-unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-repair_timing -hold -hold_margin 5
-set_dont_use [get_lib_cells {*/HB*}]
+repair_hold
 repair_timing -setup
 detailed_placement
 check_placement -verbose

@@ -3,10 +3,10 @@
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/report_procs.tcl
+source flow/route_procs.tcl
 source flow/top/clock_procs.tcl
 source scripts/tap_report.tcl
 source $::env(PNR_HOOK_REPAIR)
-
 
 set_routing_layers -signal M2-M7 -clock M4-M7
 keep_htree_rules
@@ -24,9 +24,7 @@ write_tap_report $level_dir/${stage}_balanced_taps.txt
 
 # Repairs, hold first with the delay cells
 repair_design -case_ports
-unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-repair_timing -hold -hold_margin 5
-set_dont_use [get_lib_cells {*/HB*}]
+repair_hold
 repair_timing -setup
 
 # The scan enable's tree: after the hold buffers its SE pins in the spine
@@ -46,12 +44,10 @@ check_placement -verbose
 global_route -end_incremental
 global_connect
 
-detailed_route -output_drc $level_dir/eco_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7
+route_detail M7 $level_dir/eco_drc.rpt
 save_stage
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/$stage.spef
-read_spef $level_dir/$stage.spef
+extract_stage
 puts "eco: after, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
 write_tap_report $level_dir/${stage}_taps.txt
 report_stage slow

@@ -3,6 +3,7 @@
 set ::clock_tree_built 1
 source flow/common.tcl
 source flow/report_procs.tcl
+source flow/route_procs.tcl
 source flow/top/clock_procs.tcl
 source scripts/tap_report.tcl
 
@@ -23,9 +24,7 @@ write_db $level_dir/final.odb
 write_verilog $level_dir/final.v
 save_stage
 
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $level_dir/final.spef
-read_spef $level_dir/final.spef
+extract_stage final
 keep_htree_rules
 write_tap_report $level_dir/${stage}_taps.txt
 report_clock_latency -clock clk
