@@ -26,6 +26,7 @@ foreach inst $srams {
 # delay of the libraries' aim (38 ps), for 4 ps more skew.
 set clock_buffers {BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set root_buffer BUFx16f_ASAP7_75t_L
+set sram_clock_buffer BUFx12f_ASAP7_75t_L
 clock_tree_synthesis -root_buf $root_buffer -buf_list $clock_buffers {*}$::env(PNR_CTS_OPTIONS)
 
 # Leaf buffers: those that drive register clock pins, clock gates aside
@@ -71,9 +72,26 @@ proc ungated {inst} {
   return 0
 }
 
-# Each SRAM gets a buffer of its own beside its clock pin, fed by the net
-# that feeds the nearest leaf buffer, so that it is clocked with the
-# registers and its 25 fF pin slows no leaf.
+# Each SRAM gets a buffer of its own beside its clock pin, so that its
+# 25 fF pin slows no leaf.  Hung on a leaf's feed net, the pins came 30 to
+# 40 ps after the registers (slice run 15), so the buffer is tried on that
+# net and on the two levels above it, and keeps the one that brings the pin
+# nearest the registers' mean arrival at SS without passing it by more than
+# 5 ps.
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+set total 0.0
+set count 0
+foreach pin [all_registers -clock_pins] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[string is double -strict $arrival] && abs($arrival) < 1e6} {
+    set total [expr {$total + $arrival}]
+    incr count
+  }
+}
+set registers_mean [expr {$total / $count}]
+puts [format "clock: registers' mean arrival %.1f ps at SS over %d clock pins" $registers_mean $count]
+
 set leaves [leaf_buffers]
 foreach inst $srams {
   set pin [$inst findITerm clk]
@@ -95,11 +113,58 @@ foreach inst $srams {
   set halo [expr {[$inst getOrient] eq "MY" ? 6.5 : -6.5}]
   set edge [expr {[$inst getOrient] eq "MY" ? [[$inst getBBox] xMax] : [[$inst getBBox] xMin]}]
   set name [string map {. _} [$inst getName]]
-  insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins [list [$inst getName]/clk] \
+  insert_buffer -buffer_cell $sram_clock_buffer -load_pins [list [$inst getName]/clk] \
     -location [list [expr {[microns $edge] + $halo}] [microns $y]] \
     -buffer_name ${name}_clkbuf -net_name ${name}_clk
   [$pin getNet] setSigType CLOCK
-  puts [format "clock: %s/clk fed beside %s, %.1f um away" [$inst getName] [$best getName] [microns $best_distance]]
+  set input ""
+  foreach iterm [[$pin getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set input [[$iterm getInst] findITerm A]
+    }
+  }
+
+  # Feed nets from the leaf's level up
+  set feeds {}
+  set net $feed
+  while {[llength $feeds] < 3} {
+    lappend feeds $net
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [[$driver getMaster] getName] ni $clock_buffers} {
+      break
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+
+  set chosen ""
+  foreach net $feeds {
+    $input disconnect
+    $input connect $net
+    estimate_parasitics -placement
+    set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+    puts [format "clock: %s/clk on %s arrives at %.1f ps" [$inst getName] [$net getName] $arrival]
+    if {$chosen eq ""} {
+      set better 1
+    } elseif {$arrival > $registers_mean + 5.0} {
+      set better [expr {$arrival < $chosen_arrival}]
+    } else {
+      set better [expr {$chosen_arrival > $registers_mean + 5.0
+                        || abs($arrival - $registers_mean) < abs($chosen_arrival - $registers_mean)}]
+    }
+    if {$better} {
+      set chosen $net
+      set chosen_arrival $arrival
+    }
+  }
+  $input disconnect
+  $input connect $chosen
+  puts [format "clock: %s/clk fed from %s, %.1f ps against the registers' %.1f" [$inst getName] [$chosen getName] \
+    $chosen_arrival $registers_mean]
 }
 
 # Port budgets now count from the tree's mean arrival.
