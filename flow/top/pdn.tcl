@@ -30,7 +30,7 @@ set bumps [dict create VDD {} VSS {}]
 for {set y $first_row} {$y < [microns [$die yMax]]} {set y [expr {$y + $bump_pitch}]} {
   for {set x $first_column} {$x < [microns [$die xMax]]} {set x [expr {$x + $bump_pitch}]} {
     dict lappend bumps VDD [list $x $y]
-    if {$x + $bump_pitch / 2 < [microns [$die xMax]]} {
+    if {$x + $bump_pitch / 2 + $bump_size / 2 <= [microns [$die xMax]]} {
       dict lappend bumps VSS [list [expr {$x + $bump_pitch / 2}] $y]
     }
   }
@@ -44,14 +44,16 @@ foreach net {VDD VSS} volts {0.63 0.0} {
 }
 
 # The same plan for sign-off, as feed points on the M9 straps under each
-# bump: both straps, at the bump's middle and 5 um above and below it
+# bump.  A point feeds a square of the strap's width, so each of the two
+# straps under a bump gets ten points, 1.6 um apart, over the pad's 16 um.
 set channel [open $level_dir/power_sources.toml w]
 foreach net {VDD VSS} {
   set points {}
   foreach point [dict get $bumps $net] {
     lassign $point x y
     foreach side {-3.2 3.2} {
-      foreach along {-5.0 0.0 5.0} {
+      for {set step 0} {$step < 10} {incr step} {
+        set along [expr {-7.2 + 1.6 * $step}]
         lappend points [format {["M9", %.3f, %.3f]} [expr {$x + $side}] [expr {$y + $along}]]
       }
     }
@@ -76,7 +78,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.7
 
-# M8 runs along the bump rows and midway between them, with four more
+# M8 runs along the bump rows and midway between them, with six more
 # pairs over the spine; M9 runs under the bump columns, two straps of a net
 # under each bump.
 set core_x [microns [$core xMin]]
@@ -87,6 +89,11 @@ foreach from {-10.4 -5.2} {
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 15.6 -number_of_straps 2 \
     -offset [expr {$spine_middle + $from - 2.1 - $core_y}]
 }
+
+# Two more pairs at the spine's edges.  The router's stretch of the spine,
+# 17 um from the nearest VSS bump, dropped 1.53% on VSS with five pairs.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 31.2 -number_of_straps 2 \
+  -offset [expr {$spine_middle - 15.6 - 2.1 - $core_y}]
 foreach net {VDD VSS} shift {0.0 25.0} {
   foreach side {-3.2 3.2} {
     add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $bump_pitch -nets $net \
