@@ -79,26 +79,48 @@ foreach {check delay} {setup max hold min} {
     puts $report [format "%-4s %-5s %-13s worst %8.1f ps, %6d ends below 0" $mark $check $label $worst $count]
   }
 }
-# Insertion and skew of clk over every register of both levels, against
-# the specification's limits at SS; the fast corner's figures are shown.
-with_output_to_variable latency_text {report_clock_latency -clock clk}
-set earliest ""
-set latest ""
-foreach line [split $latency_text "\n"] {
-  if {[regexp {^\s*([-0-9.]+)\s+([-0-9.]+)\s+latency\s*$} $line -> low high]} {
-    if {$earliest eq "" || $low < $earliest} {
-      set earliest $low
+foreach delay {max min} {
+  report_checks -path_delay $delay -group_path_count 3 -format full_clock_expanded \
+    > $out/${mode}_${corner}_$delay.rpt
+}
+
+# Insertion and skew of clk over the tree's sinks in both levels: every
+# register's and every SRAM's clock pin.  A clock gate's pin lies inside the
+# tree, and its enable is timed as a check.  The limits hold at SS on the
+# tree's own delays, so the figures judged are taken with the OCV derates
+# off; the 5% derates act on the setup and hold checks above, with the
+# common path credited.  The derated figures are shown beside them, and the
+# fast corner's for information.
+set sinks [all_registers -clock_pins -clock clk]
+if {![llength $sinks]} {
+  error "flat timing: no clock pins of clk found"
+}
+proc spread {sinks} {
+  set earliest ""
+  set latest ""
+  foreach pin $sinks {
+    set late [get_property $pin arrival_max_rise]
+    set early [get_property $pin arrival_min_rise]
+    if {![string is double -strict $late] || abs($late) > 1e6} {
+      error "flat timing: no arrival at [get_full_name $pin]"
     }
-    if {$latest eq "" || $high > $latest} {
-      set latest $high
+    if {$latest eq "" || $late > [lindex $latest 0]} {
+      set latest [list $late [get_full_name $pin]]
+    }
+    if {$earliest eq "" || $early < [lindex $earliest 0]} {
+      set earliest [list $early [get_full_name $pin]]
     }
   }
+  return [list $earliest $latest]
 }
-if {$latest eq ""} {
-  error "flat timing: no clock latency of clk found"
-}
-set skew [expr {$latest - $earliest}]
-foreach {label figure limit} [list "clock insertion" $latest 600.0 "clock skew" $skew 100.0] {
+lassign [spread $sinks] derated_earliest derated_latest
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+lassign [spread $sinks] earliest latest
+set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
+set derated_skew [expr {[lindex $derated_latest 0] - [lindex $derated_earliest 0]}]
+foreach {label figure limit derated} [list "clock insertion" [lindex $latest 0] 600.0 [lindex $derated_latest 0] \
+                                        "clock skew" $skew 100.0 $derated_skew] {
   if {$corner eq "slow"} {
     set mark [expr {$figure <= $limit ? "pass" : "FAIL"}]
     if {$mark eq "FAIL"} {
@@ -107,12 +129,12 @@ foreach {label figure limit} [list "clock insertion" $latest 600.0 "clock skew" 
   } else {
     set mark info
   }
-  puts $report [format "%-4s %-19s %8.1f ps against %.0f, registers of both levels" $mark $label $figure $limit]
+  puts $report [format "%-4s %-15s %7.1f ps against %.0f (%7.1f ps derated), %d clock pins of both levels" \
+    $mark $label $figure $limit $derated [llength $sinks]]
 }
+puts $report [format "     latest  %7.1f ps at %s" {*}$latest]
+puts $report [format "     earliest %6.1f ps at %s" {*}$earliest]
 puts $report "$verdict  flat $mode $corner"
 close $report
 
-foreach delay {max min} {
-  report_checks -path_delay $delay -group_path_count 3 -format full_clock_expanded \
-    > $out/${mode}_${corner}_$delay.rpt
-}
+
