@@ -130,3 +130,21 @@ reason = "bits 71:42 of the ring record are reserved as 0, and of its sector bit
 [[goal]]
 figure = "core_area_um2"
 max = 21510.3
+
+# Faults in the project's own floorplan check.  The copy holds only the
+# built files under needs, so -o keeps make off the layout stages.
+[[fault]]
+name = "pin_on_wrong_edge"
+build = "python3 tests/faults/floorplan.py pin"
+command = "make check-slice -o build/agu_slice/place.odb"
+says = "FAIL  pin sides: err not on the south edge"
+needs = ["build/agu_slice/place.def"]
+release = true
+
+[[fault]]
+name = "macro_facing_wall"
+build = "python3 tests/faults/floorplan.py macro"
+command = "make check-slice -o build/agu_slice/place.odb"
+says = "FAIL  macro 0 orientation"
+needs = ["build/agu_slice/place.def"]
+release = true
