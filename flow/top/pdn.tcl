@@ -78,7 +78,7 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 1.35 -offs
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 2.7
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 2.7
 
-# M8 runs along the bump rows and midway between them, with six more
+# M8 runs along the bump rows and midway between them, with four more
 # pairs over the spine; M9 runs under the bump columns, two straps of a net
 # under each bump.
 set core_x [microns [$core xMin]]
@@ -89,11 +89,6 @@ foreach from {-10.4 -5.2} {
   add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 15.6 -number_of_straps 2 \
     -offset [expr {$spine_middle + $from - 2.1 - $core_y}]
 }
-
-# Two more pairs at the spine's edges.  The router's stretch of the spine,
-# 17 um from the nearest VSS bump, dropped 1.53% on VSS with five pairs.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.0 -pitch 31.2 -number_of_straps 2 \
-  -offset [expr {$spine_middle - 15.6 - 2.1 - $core_y}]
 foreach net {VDD VSS} shift {0.0 25.0} {
   foreach side {-3.2 3.2} {
     add_pdn_stripe -grid core -layer M9 -width 1.6 -pitch $bump_pitch -nets $net \
