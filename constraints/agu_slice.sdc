@@ -54,11 +54,22 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk]
 
+# Hold budgets
+# The top times a slice's ports from one of its own registers near the
+# mean arrival, and the timer credits no common path between that
+# register's clock and the slice's tap.  With 5% OCV each way on the 258 ps
+# of H-tree above the tap at FF (top run 13), a path into the slice sees
+# 0.10 x 258 = 26 ps less hold than it does here, so every input keeps that
+# much inside the slice.  The outputs keep none: at the top each one passes
+# a port buffer and has the setup to spare for the top's own hold cells.
+set hold_input -26
+set hold_output 0
+
 # Each port gets its delays once: a delay with a reference pin can't be replaced.
 proc budget {direction delay ports} {
-  global outside
+  global outside hold_input hold_output
   set_${direction}_delay {*}$outside -max $delay $ports
-  set_${direction}_delay {*}$outside -min 0 $ports
+  set_${direction}_delay {*}$outside -min [set hold_$direction] $ports
 }
 
 # Memory reads and returns
