@@ -56,6 +56,10 @@ endef
 
 SIGNOFF_SDC_DIR = /opt/signoff
 
+# Extra options for the sign-off command's whole runs, such as --record
+# after a change that moves the recorded figures
+SIGNOFF_FLAGS ?=
+
 export THREADS PLATFORM_DIR TECH_LEF MACRO_LEF DONT_USE PNR_HOOK_SDC PNR_HOOK_REPAIR PNR_HOOK_FINISH PNR_CTS_OPTIONS \
   PNR_HOOK_HTREE
 export CELL_LEFS := $(CELL_LEFS)
@@ -156,17 +160,22 @@ $(SLICE)/agu_slice.lef: $(SLICE)/agu_slice_slow.lib
 # The mean register arrival at each corner, written with its view
 $(SLICE)/agu_slice_%_clock.txt: $(SLICE)/agu_slice_%.lib ;
 
-# A small picture of the routed slice, drawn by OpenROAD from the DEF
+# A small picture of the slice's floorplan, drawn by OpenROAD from the DEF:
+# macros, cells, pins and straps.  The signal wires and the M1 and M2 rails
+# would cover the cells, and the names add a tenth to the file, so they are
+# left out.  The viewer skips cells under a pixel high, so the picture has
+# one 0.27 um row to a pixel.
 picture-slice: doc/images/agu_slice.png
 
 doc/images/agu_slice.png: $(SLICE)/finish.odb flow/picture.tcl
 	@mkdir -p $(@D)
-	@QT_QPA_PLATFORM=offscreen DEF_FILE=$(SLICE)/final.def IMAGE=$@ \
+	@QT_QPA_PLATFORM=offscreen DEF_FILE=$(SLICE)/final.def IMAGE=$@ PICTURE_RESOLUTION=0.27 \
+	PICTURE_HIDDEN="Layers/M1 Layers/M2 {Shape Types/Routing/*} Misc/Instances/Names" \
 	$(OPENROAD_RUN) flow/picture.tcl > $(SLICE)/picture.log 2>&1 || { tail -20 $(SLICE)/picture.log; exit 1; }
 
 # Sign-off of the slice, one whole run at a time on the machine
 signoff-slice: $(SLICE)/synth.v $(SLICE)/finish.odb $(SLICE)/final.gds
-	signoff run signoff/agu_slice.toml -j 4 -D build=$(BUILD) --out $(BUILD)/signoff/agu_slice
+	signoff run signoff/agu_slice.toml -j 4 -D build=$(BUILD) --out $(BUILD)/signoff/agu_slice $(SIGNOFF_FLAGS)
 
 check-slice: $(SLICE)/place.odb
 	@python3 scripts/check_floorplan.py --level slice --def $(SLICE)/place.def \
@@ -263,11 +272,14 @@ $(TOP)/agu_top_%.lib: $(TOP)/views.sig
 
 $(TOP)/agu_top.lef: $(TOP)/agu_top_slow.lib
 
+# The top's M5 to M7 straps, a few microns apart, would cover the slices,
+# so its picture shows the M8 and M9 straps of its grid alone.
 picture-top: doc/images/agu_top.png
 
 doc/images/agu_top.png: $(TOP)/finish.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	@QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP)/final.def IMAGE=$@ MACRO_LEF="$(MACRO_LEF) $(SLICE)/agu_slice.lef" \
+	PICTURE_RESOLUTION=1.1 PICTURE_HIDDEN="Layers/M5 Layers/M6 Layers/M7" \
 	$(OPENROAD_RUN) flow/picture.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
 
 # Flat timing of both levels on extracted wires: the top's netlist with each
@@ -295,7 +307,7 @@ $(FLAT)/%.txt: $(FLAT)/agu_top.v $(FLAT)/agu_slice.v scripts/flat_timing.tcl con
 # Sign-off of the top, after the slice's own whole run; one whole run at a
 # time on the machine
 signoff-top: $(TOP)/synth.v $(TOP)/finish.odb $(TOP)/final.gds
-	signoff run signoff/agu_top.toml -j 4 -D build=$(BUILD) --out $(BUILD)/signoff/agu_top
+	signoff run signoff/agu_top.toml -j 4 -D build=$(BUILD) --out $(BUILD)/signoff/agu_top $(SIGNOFF_FLAGS)
 
 # The top's chains are stitched again after its tree, so the check reads
 # the finished top.

@@ -148,3 +148,12 @@ command = "make check-slice -o build/agu_slice/place.odb"
 says = "FAIL  macro 0 orientation"
 needs = ["build/agu_slice/place.def"]
 release = true
+
+# Fault in the project's own targets script
+[[fault]]
+name = "all_slvt_slice"
+build = "sh tests/faults/all_slvt.sh build/agu_slice/final.def"
+command = "make targets-slice -o build/agu_slice/finish.odb"
+says = "FAIL  slice SLVT cells"
+needs = ["build/agu_slice/final.def"]
+release = true
