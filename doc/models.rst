@@ -332,7 +332,10 @@ choice.
 - A plain slot enters the order queue with its merged flag set, and the head
   slot's mask holds the sectors that are still to be read.
 - The ``rd`` register reloads from the read queue in the cycle its read
-  transfers.
+  transfers. The RTL adds a skid register between the two, which holds at
+  most one read and stalls the queue on its registered state, so the reads
+  leave in the model's order with one more place in the read queue. The
+  model was not run again with that place.
 - The returned bit is set with the write, and the sequencer never reads the
   macro being written. Either rule alone prevents stale reads. We keep both,
   since the macro cannot read and write in one cycle anyway.

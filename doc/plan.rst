@@ -107,7 +107,12 @@ Ring merge (``agu_ring_merge``)
 
 Read issue
    A queue of sector reads, in the order the tracker produced them, feeding
-   the ``rd`` output register.
+   the ``rd`` output register. A skid register behind ``rd`` takes the read
+   that ``rd_ready`` refuses, and the queue stalls while the skid register
+   is full, a registered state. ``rd_ready`` so reaches only ``rd``, the
+   skid register and their flags, and the port's paths are short for setup
+   and for hold alike, which the top needs on a port that passes straight
+   from the die edge into the slice.
 
 Return path
    A return is captured in a register and written into macro ``k`` in the
@@ -120,8 +125,12 @@ Output sequencer (``agu_out_seq``)
    not a ``merge_in`` slot) and its mask is within the entry's returned mask.
    The sequencer reads the ready slots' sectors in order, up to two per cycle
    from different macros that are not being written that cycle, into a
-   four-sector output queue that drives ``sec_data``. The last read of a slot
-   releases its use in the tracker.
+   four-sector output queue that drives ``sec_data``. The queue is a head
+   register and three words behind it. Sectors enter only behind the head,
+   as long as those three words have room, and the head loads from them
+   when it is empty or sends. ``sec_ready`` therefore reaches only the
+   head's load and the two counts, for the same reason as ``rd_ready``. The
+   last read of a slot releases its use in the tracker.
 
 Rules settled by the protocol models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -193,13 +202,19 @@ and both face the logic between them. Rows stop 6 um short of a pin edge,
 which gives the router a channel to reach the pins at the M4 pitch.
 
 The RTL was frozen at commit acf32de. The outline was fixed then from the
-frozen netlist (``TRACKED_LINES`` at 58). Placed on the first, smaller outline, its cells with the scan swap and
-the placement's repair buffers took 5,156 um2, and the four macros take
-6,224 um2. At 53% utilization that is a core of 21,472 um2, which on the row
-and track grid becomes 146.448 x 146.880 um (52.9%), in a die of
-148.176 x 149.040 um. On that outline placement needs fewer repair buffers:
-the placed slice uses 51.3% of its core, and 53.7% once the clock tree, hold
-cells and routing repairs are in (slice run 14).
+frozen netlist (``TRACKED_LINES`` at 58). Placed on the first, smaller
+outline, its cells with the scan swap and the placement's repair buffers
+took 5,156 um2, and the four macros take 6,224 um2. At 53% utilization that
+is a core of 21,472 um2, which on the row and track grid becomes
+146.448 x 146.880 um, in a die of 148.176 x 149.040 um.
+
+Utilization is measured on the finished slice, as the targets script reads
+it from the final DEF: the area of every standard cell (logic, scan flops,
+clock tree, repair and hold buffers) with the tap cells and the four
+macros, over the core area. Filler cells are not counted, and the slice
+has no decap cells. The target is 53% within one point either way, on the
+outline above. The placed slice reads about two points lower, since the
+tree, the hold cells and the routing repairs come after placement.
 
 Top
 ~~~
@@ -233,10 +248,7 @@ pairs, to the columns, and up and down to the two slices' clock pins. Four
 more taps, one at each column point after its last buffer and at the same
 depth as the slice taps, clock the top's own registers through trees balanced
 to the slices' mean register arrival, which the slice's views stage writes at
-each corner (200 ps at SS). The corner entry puts about 710 um of wire
-between the pin and a tap, so the insertion is split as at most 380 ps from
-the pin to the taps and at most 200 ps from a tap to a register, against the
-600 ps limit. Buffers are LVT.
+each corner. Buffers are LVT.
 
 Routing moves the taps apart: the two halves of the tree below the root take
 different detours, and the east half arrived 30 ps early in top run 11. The
@@ -244,6 +256,38 @@ ECO therefore sizes the last buffer of each half on extracted wires, then each
 tap. The top's scan chains are stitched again by clock leaf once the trees
 stand, so that a hop between neighbouring flops shares its clock down to the
 leaf and needs no hold buffer.
+
+Insertion and skew
+~~~~~~~~~~~~~~~~~~
+
+Both limits are read at SS over the sinks of the tree in both levels, the
+clock pins of every register and every SRAM. A clock gate's pin lies inside
+the tree, and its enable is a timed check, so it is not a sink. The limits
+apply to the tree's own delays. The 5% OCV derates belong to the setup and
+hold checks, which credit the common path, and counted into the latencies
+they would make a sink 600 ps down the tree read 60 ps of skew against
+itself. Flat timing prints the derated figures beside the judged ones.
+
+The corner entry puts about 710 um of wire between the pin and a tap, and
+the shares are these:
+
+=================================  ==============  =========
+share                              insertion (ps)  skew (ps)
+=================================  ==============  =========
+pin to the taps (H-tree)           365             20
+tap to a slice's sinks             225             60
+top's registers                    (inside)        20
+total                              590             100
+=================================  ==============  =========
+
+The tap spread of 20 ps is the specification's own limit. Inside a slice,
+the registers and the four SRAMs must lie within 60 ps of each other, and
+the latest within 225 ps of the tap, which with 365 ps to the taps leaves
+10 ps of the 600. The top's own registers hang on four taps of their own
+through trees balanced to the slices' mean arrival, and may lie up to 20 ps
+outside the slices' window. An SRAM's clock pin is a sink like any
+register's, so each SRAM's clock buffer is hung at the level of the tree
+that brings it nearest the registers' mean.
 
 ``cfg_clk`` enters on the west edge and clocks only the register port's
 ``cfg_clk`` side (77 registers). The two clocks are asynchronous. The only
