@@ -5,7 +5,11 @@ foreach lef [concat $::env(CELL_LEFS) $::env(MACRO_LEF)] {
 }
 read_def $::env(DEF_FILE)
 
-# Fillers and taps would grey out the rows.
-gui::set_display_controls "Instances/Physical/*" visible false
-gui::set_display_controls "Misc/Instances/*" visible true
-save_image -width 600 $::env(IMAGE)
+# Fillers and taps would grey out the rows.  set_display_controls works only
+# with the GUI open, which this batch run never does, so the controls go to
+# save_image as display options instead.
+set options [list -display_option {Instances/Physical/* false}]
+foreach control $::env(PICTURE_HIDDEN) {
+  lappend options -display_option [list $control false]
+}
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(IMAGE)
