@@ -91,6 +91,16 @@ foreach delay {max min} {
 # off; the 5% derates act on the setup and hold checks above, with the
 # common path credited.  The derated figures are shown beside them, and the
 # fast corner's for information.
+#
+# In shift mode the timer passes no edge through a clock gate whose test
+# enable is held at 1, so the registers behind one have no arrival there;
+# the tree is the same in both modes, and its figures are taken in func.
+if {$mode ne "func"} {
+  puts $report "info clock insertion and skew are measured in mode func"
+  puts $report "$verdict  flat $mode $corner"
+  close $report
+  exit
+}
 set sinks [all_registers -clock_pins -clock clk]
 if {![llength $sinks]} {
   error "flat timing: no clock pins of clk found"
