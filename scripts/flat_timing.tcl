@@ -28,7 +28,7 @@ foreach slice $slices {
 # Worst slack of the paths through some pins, or of all paths, and the
 # number of ends below 0.  Path objects crashed the timer on a design this
 # size, so we read the reports' text instead.
-proc worst_through {delay pins} {
+proc worst_through {delay pins label} {
   set through [expr {[llength $pins] ? [list -through $pins] : {}}]
   set file $::out/${::mode}_$::corner.tmp
   report_checks -path_delay $delay {*}$through -format end -group_path_count 1000000 \
@@ -43,6 +43,9 @@ proc worst_through {delay pins} {
       }
     }
   }
+  set channel [open $::out/${::mode}_${::corner}_worst.rpt a]
+  puts $channel "=== $delay, $label: the worst path of each group\n[read_file $file]"
+  close $channel
   file delete $file
   if {$worst eq ""} {
     error "flat timing: no path found for $delay through [llength $pins] pins"
@@ -62,6 +65,7 @@ set strips [get_pins -quiet -of_objects [get_cells $slices] -filter "name =~ str
 set errors [get_pins -quiet -of_objects [get_cells $slices] -filter "name == err"]
 set memory [get_pins -quiet -of_objects [get_cells $slices] -filter "name =~ rd_* || name =~ ret_* || name =~ sec_*"]
 
+file delete $out/${mode}_${corner}_worst.rpt
 set report [open $out/${mode}_$corner.txt w]
 puts $report "flat timing, mode $mode, corner $corner, [llength $slices] slices read flat"
 set verdict PASS
@@ -71,7 +75,7 @@ foreach {check delay} {setup max hold min} {
     if {$label ne "all paths" && ![llength $pins]} {
       error "flat timing: no pins for $label"
     }
-    lassign [worst_through $delay $pins] worst count
+    lassign [worst_through $delay $pins $label] worst count
     set mark [expr {$worst >= 0 ? "pass" : "FAIL"}]
     if {$mark eq "FAIL"} {
       set verdict FAIL
