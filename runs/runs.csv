@@ -36,3 +36,12 @@ top_12,tree halves balanced in the ECO; flat timing,finish,24.2,0.0,11.7,0,0,617
 top_13,chains restitched by clock leaf; scan enable tree at BUFx6f,finish,12.8,0.0,-8.3,0,0,5580.0,sign-off timing; slew passes; hold buffers 8.5%; taps 4.5 / 12.8 ps
 slice_15w,run 15 layout rebuilt in the project build folder (whole sign-off with --record),signoff,23.8,0.0,12.1,0,0,5339.8,SIGNOFF PASS: 28 passed with the outline goal
 top_13w,whole sign-off of run 13 after slice run 15w (with --record),signoff,12.8,0.0,-8.3,0,0,5580.3,SIGNOFF OPEN: 27 passed; open ir and slack (pending); drc 0 judged markers
+slice_16,inputs' hold budget -48 ps and outputs' +26 ps,finish,-72.9,-27609.9,-21.4,,,,layout tool's reading; failed: hold cells on the ready nets took the setup
+slice_17,SRAM clock buffers at the level nearest the registers' mean,signoff,45.1,0.0,11.8,,0,5288.5,whole sign-off: all pass but record; utilization 53.8%
+top_14,top on slice 17 with two more M8 pairs over the spine,finish,-83.6,-35474.8,0.8,523,,24181.6,layout tool's reading; taps 411.5 ps after the ECO
+top_15,top on slice 17 without the M8 pairs,signoff,-38.3,,-2.5,,,,sign-off slack and ir only; ready ports miss; drop 2.26 / 2.24%
+slice_18,inputs' hold budget -26 ps,finish,-30.7,-111.9,1.1,,,,layout tool's reading; utilization 54.1%
+top_17,top on slice 18,signoff,-56.2,,10.8,,,,sign-off slack only: hold met; setup misses on 33 ready ends
+slice_19,inputs' hold budget -16 ps,finish,-35.1,,2.8,,,,layout tool's reading; utilization 54.1%; its top stopped at the tree
+slice_20,ready inputs reach only their port's output registers (RTL aec8559); inputs' hold budget -26 ps,signoff,28.3,0.0,11.4,,0,5272.3,release run: SIGNOFF PASS; utilization 53.7%
+top_19,top on slice 20,signoff,22.0,0.0,6.0,,0,,sign-off slack only before the release run; flat insertion 576.9 ps and skew 58.6 ps

@@ -4,34 +4,34 @@ agu_slice,bench_misaligned_sectors_per_kcycle,1000
 agu_slice,bench_request_window_cycles,64
 agu_slice,bench_sectors_per_kcycle,1000
 agu_slice,bench_two_macro_sectors_per_kcycle,928
-agu_slice,cell_area_um2,5339.79
+agu_slice,cell_area_um2,5272.35
 agu_slice,core_area_um2,21510.3
 agu_slice,die_area_um2,22084.2
-agu_slice,excepted_endpoints,4840
+agu_slice,excepted_endpoints,3302
 agu_slice,exceptions,6
-agu_slice,hold_slack_ns,0.012106
+agu_slice,hold_slack_ns,0.011367
 agu_slice,max_delays_ns,10.909
 agu_slice,period_ns,0.909
-agu_slice,power_mw,41.1789
-agu_slice,setup_slack_ns,0.023767
-agu_slice,synth_cells,23688
-agu_slice,timed_endpoints,31829
-agu_slice,wire_length_um,292266
+agu_slice,power_mw,41.0596
+agu_slice,setup_slack_ns,0.028257
+agu_slice,synth_cells,23427
+agu_slice,timed_endpoints,32015
+agu_slice,wire_length_um,289371
 agu_top,bench_first_read_cycles,11
 agu_top,bench_misaligned_sectors_per_kcycle,1000
 agu_top,bench_request_window_cycles,64
 agu_top,bench_sectors_per_kcycle,1000
 agu_top,bench_two_macro_sectors_per_kcycle,928
-agu_top,cell_area_um2,5580.31
+agu_top,cell_area_um2,5729.62
 agu_top,core_area_um2,213401
 agu_top,die_area_um2,215355
-agu_top,excepted_endpoints,1052
+agu_top,excepted_endpoints,1080
 agu_top,exceptions,11
-agu_top,hold_slack_ns,-0.008299
+agu_top,hold_slack_ns,0.006016
 agu_top,max_delays_ns,37.727
 agu_top,period_ns,0.909
-agu_top,power_mw,335.747
-agu_top,setup_slack_ns,0.01284
-agu_top,synth_cells,16822
-agu_top,timed_endpoints,45940
-agu_top,wire_length_um,354531
+agu_top,power_mw,336.148
+agu_top,setup_slack_ns,0.021973
+agu_top,synth_cells,16813
+agu_top,timed_endpoints,45968
+agu_top,wire_length_um,331155
