@@ -1,5 +1,5 @@
 Slice runs 18 and 19, top run 17: smaller hold budgets on the old RTL
-====================================================================
+=====================================================================
 
 Attempt
 -------
