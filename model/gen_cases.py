@@ -38,6 +38,7 @@ OP_WAIT_ACCESS_AGE = 19
 OP_PEAK_START = 20
 OP_PEAK_CHECK = 21
 OP_TAKE_WINDOW = 22
+OP_LINES_CHECK = 23
 
 MEMORY_RANDOM = 0
 MEMORY_LINE_GROUPS = 1
@@ -197,6 +198,12 @@ class Program:
 
     def take_window(self, count, bound):
         self.op(OP_TAKE_WINDOW, c=count, d=bound)
+
+    def peak_start(self):
+        self.op(OP_PEAK_START)
+
+    def lines_check(self, lines):
+        self.op(OP_LINES_CHECK, d=lines)
 
     # output
 
@@ -864,6 +871,29 @@ def case_core_reset():
         p.request(random_request_on(rng, p.unit, range(4)))
     p.wait_done()
     p.read(STATUS)
+
+    # A core reset on drained strip queues. With the outputs held, the order queues fill and
+    # each slice's two-strip queue fills behind them. The traffic then drains, which leaves
+    # every queue empty with both of its words written.
+    p.consumer(ALL_SLICES, 0)
+    pad_to_slice(p, 0, 0)
+    for index in range(8):
+        decision = p.request(Request(0, 0, 0, Request.COPY, 128 * index, 256, 127, 31))
+        assert [strip.slice for strip in decision.strips] == list(range(8))
+    p.wait_cycles(300)
+    p.consumer(ALL_SLICES, ALWAYS)
+    p.wait_done()
+    p.core_reset(4)
+
+    # a request in the first cycle after it, then two strips to each slice, so that both
+    # words of each queue are written again
+    p.request(Request(0, 0, 0, Request.COPY, 0, 0, 127, 31))
+    p.read(STATUS)
+    p.load(0, surfaces[0])
+    decision = p.request(Request(0, 0, 0, Request.COPY, 0, 256, 255, 31))
+    assert [strip.slice for strip in decision.strips] == list(range(8)) * 2
+    p.wait_done()
+    p.read(STATUS)
     return p
 
 
@@ -1084,6 +1114,33 @@ def pile_round(p, band, fill):
     p.wait_done(idle=10)
 
 
+def region_request(p, region, band, full=True):
+    """A copy that deals one strip of two line columns and a band of eight line rows to each
+    slice, from line column 16 * region on. Without `full` the first line row needs only its
+    bottom sectors and the last only its top ones."""
+    top = 32 * band + (0 if full else 2)
+    bottom = 32 * band + (31 if full else 29)
+    decision = p.request(Request(0, 0, 0, Request.COPY, 128 * region, top, 127, bottom - top))
+    assert [strip.slice for strip in decision.strips] == list(range(8))
+
+
+def full_tracker_round(p, band):
+    """Every entry of every slice busy under a round trip longer than the fill, while later
+    copies share lines that are still tracked. The first four regions hold 64 lines a slice,
+    more than its entries, and from the third on each region is used again a region later,
+    with more sectors needed (a read of the new ones only) or with the same. Once the first
+    returns land, entries free one at a time, each as its line's last use goes out."""
+    assert p.unit.dealt % 8 == 0
+    p.memory(ALL_SLICES, 0, 480, MEMORY_ROUND_TRIP)
+    p.peak_start()
+    order = [(0, False), (1, False), (2, False), (3, False), (2, True), (4, False),
+             (3, False), (5, False), (4, True), (6, False), (5, False)]
+    for region, full in order:
+        region_request(p, 20 + region, band, full)
+    p.wait_done(idle=10)
+    p.lines_check(TRACKED_LINES + 4)
+
+
 def case_tracker():
     p = Program("tracker", watchdog=14000, seed=121)
     p.load(0, Surface(0x0000_5000_0000, 4096, 2048, 2, 1, 1, 4))
@@ -1123,6 +1180,7 @@ def case_tracker():
     # a use count past 16, then every entry must be free
     p.memory(ALL_SLICES, 0, 4 * TRACKED_LINES, MEMORY_ROUND_TRIP)
     pile_round(p, 14, 14)
+    full_tracker_round(p, 15)
     tracker_capacity(p, 0, 2048, 512)
     p.read(STATUS)
     return p

@@ -45,3 +45,4 @@ top_17,top on slice 18,signoff,-56.2,,10.8,,,,sign-off slack only: hold met; set
 slice_19,inputs' hold budget -16 ps,finish,-35.1,,2.8,,,,layout tool's reading; utilization 54.1%; its top stopped at the tree
 slice_20,ready inputs reach only their port's output registers (RTL aec8559); inputs' hold budget -26 ps,signoff,28.3,0.0,11.4,,0,5272.3,release run: SIGNOFF PASS; utilization 53.7%
 top_19,top on slice 20,signoff,22.0,0.0,6.0,,0,,sign-off slack only before the release run; flat insertion 576.9 ps and skew 58.6 ps
+slice_21,tests for the surviving mutants (tracker full, reset on drained strip queue),bench,,,,,,,mutants 28 of 30 (93.3%) and 17 of 20 (85%) as before; survivors argued in the record

@@ -35,6 +35,7 @@ module agu_tb;
   localparam int OP_PEAK_START = 20;
   localparam int OP_PEAK_CHECK = 21;
   localparam int OP_TAKE_WINDOW = 22;
+  localparam int OP_LINES_CHECK = 23;
 
   localparam int MEMORY_RANDOM = 0;
   localparam int MEMORY_LINE_GROUPS = 1;
@@ -247,6 +248,11 @@ module agu_tb;
   longint group_due [SLICES];
   int outstanding_by_address [bit [63:0]];
   int line_reads_outstanding [bit [63:0]];
+  logic [5:0] line_entry [bit [63:0]];
+  bit [63:0] entry_line [bit [15:0]];
+  int entry_reads_outstanding [bit [15:0]];
+  int lines_outstanding [SLICES];
+  int lines_peak [SLICES];
   logic [3:0] line_sectors_read [bit [63:0]];
   int line_last_request [bit [63:0]];
   longint line_last_out [bit [63:0]];
@@ -547,6 +553,7 @@ module agu_tb;
     logic [7:0] tag;
     logic [39:0] address;
     bit [63:0] line;
+    bit [15:0] entry;
     longint due;
     tag = rd_data[s][47:40];
     address = rd_data[s][39:0];
@@ -561,9 +568,21 @@ module agu_tb;
       fail($sformatf("slice %0d reused tag %h before its return", s, tag));
       return;
     end
+    line = {26'(s), address[39:2]};
+    entry = {8'(s), 2'b00, tag[7:2]};
+
+    // one entry per tracked line, one line per entry
+    if (line_reads_outstanding.exists(line) && line_entry[line] != tag[7:2]) begin
+      fail($sformatf("slice %0d read sector %h with entry %0d while its line's reads in entry %0d are outstanding",
+                     s, address, tag[7:2], line_entry[line]));
+    end
+    if (entry_reads_outstanding.exists(entry) && entry_line[entry] != line) begin
+      fail($sformatf("slice %0d read sector %h with entry %0d, which holds line %h with reads outstanding",
+                     s, address, tag[7:2], entry_line[entry][37:0]));
+    end
+
     // A read outstanding on a line holds its entry, so the line has stayed tracked since the
     // first of the line's reads now outstanding, and none of its sectors may be read twice
-    line = {26'(s), address[39:2]};
     if (outstanding_by_address.exists({24'(s), address})) begin
       fail($sformatf("slice %0d read sector %h again while its first read is outstanding", s, address));
     end else if (line_reads_outstanding.exists(line) && line_sectors_read[line][address[1:0]]) begin
@@ -574,8 +593,16 @@ module agu_tb;
     if (!line_reads_outstanding.exists(line)) begin
       line_reads_outstanding[line] = 0;
       line_sectors_read[line] = 4'd0;
+      line_entry[line] = tag[7:2];
+      lines_outstanding[s]++;
+      if (lines_outstanding[s] > lines_peak[s]) lines_peak[s] = lines_outstanding[s];
     end
     line_reads_outstanding[line]++;
+    if (!entry_reads_outstanding.exists(entry)) begin
+      entry_reads_outstanding[entry] = 0;
+      entry_line[entry] = line;
+    end
+    entry_reads_outstanding[entry]++;
     line_sectors_read[line][address[1:0]] = 1'b1;
     schedule_return(s, address, due);
     pending_valid[s][tag] = 1'b1;
@@ -640,6 +667,10 @@ module agu_tb;
     end
     outstanding_by_address.delete();
     line_reads_outstanding.delete();
+    line_entry.delete();
+    entry_line.delete();
+    entry_reads_outstanding.delete();
+    for (int s = 0; s < SLICES; s++) lines_outstanding[s] = 0;
     line_sectors_read.delete();
     line_last_request.delete();
     line_last_out.delete();
@@ -687,6 +718,7 @@ module agu_tb;
 
   always @(posedge clk) begin : clk_monitor
     bit [63:0] line;
+    bit [15:0] entry;
     cycle = cycle + 1;
 
     if (!rst_n) begin
@@ -776,6 +808,16 @@ module agu_tb;
             if (line_reads_outstanding[line] == 0) begin
               line_reads_outstanding.delete(line);
               line_sectors_read.delete(line);
+              line_entry.delete(line);
+              lines_outstanding[s]--;
+            end
+          end
+          entry = {8'(s), 2'b00, return_tag[s][7:2]};
+          if (entry_reads_outstanding.exists(entry)) begin
+            entry_reads_outstanding[entry]--;
+            if (entry_reads_outstanding[entry] == 0) begin
+              entry_reads_outstanding.delete(entry);
+              entry_line.delete(entry);
             end
           end
         end
@@ -1141,6 +1183,8 @@ module agu_tb;
       for (int slot = 0; slot < 1024; slot++) slot_used[s][slot] = 1'b0;
       pending_count[s] = 0;
       pending_peak[s] = 0;
+      lines_outstanding[s] = 0;
+      lines_peak[s] = 0;
       next_due[s] = 0;
       return_presented[s] = 1'b0;
       return_tag[s] = 8'd0;
@@ -1303,7 +1347,10 @@ module agu_tb;
           take_window_offered = -1;
         end
         OP_PEAK_START: begin
-          for (int s = 0; s < SLICES; s++) pending_peak[s] = pending_count[s];
+          for (int s = 0; s < SLICES; s++) begin
+            pending_peak[s] = pending_count[s];
+            lines_peak[s] = lines_outstanding[s];
+          end
         end
         OP_PEAK_CHECK: begin
           for (int s = 0; s < SLICES; s++) begin
@@ -1311,6 +1358,20 @@ module agu_tb;
             if (pending_peak[s] < int'(word[31:0])) begin
               fail($sformatf("slice %0d held at most %0d reads with its returns held back, not %0d",
                              s, pending_peak[s], int'(word[31:0])));
+            end
+          end
+        end
+        // Each line with reads outstanding holds an entry of its own, so on a full tracker the
+        // peak reaches the entry count and never passes it
+        OP_LINES_CHECK: begin
+          for (int s = 0; s < SLICES; s++) begin
+            $display("slice %0d: at most %0d lines with reads outstanding", s, lines_peak[s]);
+            if (lines_peak[s] < int'(word[31:0])) begin
+              fail($sformatf("slice %0d tracked at most %0d lines with reads outstanding, not %0d",
+                             s, lines_peak[s], int'(word[31:0])));
+            end else if (lines_peak[s] > int'(word[31:0])) begin
+              fail($sformatf("slice %0d had %0d lines with reads outstanding, more than its %0d entries",
+                             s, lines_peak[s], int'(word[31:0])));
             end
           end
         end
