@@ -83,6 +83,116 @@ foreach {check delay} {setup max hold min} {
     puts $report [format "%-4s %-5s %-13s worst %8.1f ps, %6d ends below 0" $mark $check $label $worst $count]
   }
 }
+
+# Ring links, one at a time
+# Each link is timed from the registers that drive slice s's ring_out pins
+# to the registers and clock gates behind slice s+1's ring_in pins, and the
+# ready back from s+1 to s.  The reset synchronizers also drive
+# ring_out_valid and ring_in_ready, but only as a reset, so their paths are
+# left out.  They are the registers whose asynchronous pins rst_n reaches.
+set reset_ends {}
+foreach pin [get_fanout -from [get_ports rst_n] -flat -endpoints_only] {
+  dict set reset_ends [get_full_name $pin] 1
+}
+set synchronizers {}
+foreach pin [all_registers -async_pins] {
+  if {[dict exists $reset_ends [get_full_name $pin]]} {
+    lappend synchronizers [get_full_name [get_cells -of_objects $pin]]
+  }
+}
+set synchronizers [lsort -unique $synchronizers]
+if {![llength $synchronizers]} {
+  error "flat timing: no reset synchronizer found behind rst_n"
+}
+
+# In shift mode the synchronizers' bypass passes rst_n itself on to the
+# ring pins, so only register clock pins are kept.
+proc launch_pins {ports} {
+  lmap pin [get_fanin -to $ports -flat -startpoints_only] {
+    if {![get_property $pin is_register_clock]
+        || [get_full_name [get_cells -of_objects $pin]] in $::synchronizers} continue
+    set pin
+  }
+}
+
+# Slack, start and end of the worst path, or nothing when none is found
+proc link_path {delay from through to channel} {
+  set file $::out/${::mode}_$::corner.tmp
+  report_checks -path_delay $delay -from $from -through $through -to $to -format full_clock_expanded > $file
+  set text [read_file $file]
+  file delete $file
+  puts $channel $text
+  set worst {}
+  foreach path [lrange [split [string map {Startpoint: \x01} $text] \x01] 1 end] {
+    if {[regexp {^\s*(\S+)} $path -> start] && [regexp {Endpoint: (\S+)} $path -> end]
+        && [regexp {\s([-0-9.]+)\s+slack \((VIOLATED|MET)\)} $path -> slack]
+        && (![llength $worst] || $slack < [lindex $worst 0])} {
+      set worst [list $slack $start $end]
+    }
+  }
+  return $worst
+}
+
+set paths [open $out/${mode}_${corner}_ring.tmp w]
+set rows {}
+foreach sender $slices receiver [concat [lrange $slices 1 end] [lindex $slices 0]] {
+  set data_out [get_pins $sender/ring_out_* -filter "direction == output"]
+  set data_in [get_pins $receiver/ring_in_* -filter "direction == input"]
+  set ready_out [get_pins $receiver/ring_in_* -filter "direction == output"]
+  set ready_in [get_pins $sender/ring_out_* -filter "direction == input"]
+  set worst {setup {} hold {}}
+  set mark pass
+  foreach {direction from through} [list data [launch_pins $data_out] $data_in ready [launch_pins $ready_out] $ready_in] {
+    set to [get_fanout -from $through -flat -endpoints_only]
+    if {![llength $from] || ![llength $to]} {
+      error "flat timing: no registers on the $direction path from $sender to $receiver"
+    }
+    foreach {check delay} {setup max hold min} {
+      puts $paths "=== $sender to $receiver, $direction, $check"
+      set found [link_path $delay $from $through $to $paths]
+      lappend rows [list "$sender to $receiver" $direction $check {*}$found]
+      if {![llength $found]} {
+        set mark FAIL
+      } elseif {[dict get $worst $check] eq "" || [lindex $found 0] < [dict get $worst $check]} {
+        dict set worst $check [lindex $found 0]
+      }
+    }
+  }
+  set figures {}
+  foreach check {setup hold} {
+    set slack [dict get $worst $check]
+    if {$slack eq ""} {
+      lappend figures [format "%-5s %8s   " $check "no path"]
+    } else {
+      lappend figures [format "%-5s %8.1f ps" $check $slack]
+      if {$slack < 0} {
+        set mark FAIL
+      }
+    }
+  }
+  if {$mark eq "FAIL"} {
+    set verdict FAIL
+  }
+  puts $report [format "%-4s ring link %s to %s  %s, %s" $mark $sender $receiver {*}$figures]
+}
+close $paths
+
+set channel [open $out/${mode}_${corner}_ring.rpt w]
+puts $channel [format "%-20s %-5s %-5s %9s  %s" link path check slack "start, end"]
+foreach row $rows {
+  lassign $row link direction check slack start end
+  if {$slack eq ""} {
+    puts $channel [format "%-20s %-5s %-5s %9s" $link $direction $check "no path"]
+    continue
+  }
+  puts $channel [format "%-20s %-5s %-5s %9.2f  %s" $link $direction $check $slack $start]
+  puts $channel [format "%44s%s" "" $end]
+}
+puts $channel ""
+puts -nonewline $channel [read_file $out/${mode}_${corner}_ring.tmp]
+close $channel
+file delete $out/${mode}_${corner}_ring.tmp
+
 foreach delay {max min} {
   report_checks -path_delay $delay -group_path_count 3 -format full_clock_expanded \
     > $out/${mode}_${corner}_$delay.rpt
