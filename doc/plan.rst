@@ -353,9 +353,36 @@ Power
 -----
 
 Each slice carries M1 and M2 rails and M5 straps (a pair every 2.7 um), joined
-to the macros' M4 straps. The top carries M6 straps every 5.4 um and M7 every
-10.8 um, about 12% of each layer, which leaves room for the tree and the
-buses, and M8 and M9 for power only. The top joins each slice's M5 straps from
-M6 and is fed from 16 um bumps on a 50 um grid for each rail, with a row of
-bumps along the middle of the spine. The static drop of 3% per rail is shared
-as 1.5% inside a slice and 1.5% at the top, with 5 mW per macro.
+to the macros' M4 straps. The top carries M6 and M7 straps, a pair of each
+every 5.4 um, which leaves room for the tree and the buses, and M8 and M9 for
+power only. The top joins each slice's M5 straps from M6 and is fed from
+16 um bumps on a 50 um grid for each rail, with a row of bumps along the
+middle of the spine.
+
+The static drop may reach 3% of the supply on each rail at SS (18.9 mV of
+0.63 V), with 5 mW per macro, and the drops of the two levels add at a
+slice's cells. We share it by where the current flows:
+
+=====  ============================  ===========================================  =====  ========
+level  current at SS                 path                                         share  measured
+=====  ============================  ===========================================  =====  ========
+slice  62.6 mA (39.4 mW, 32.6 mW of  from the top's M6 straps, which cross each   0.3%   0.19%
+       it in the macros)             M5 strap every 5.4 um, along M5 and down to
+                                     the rails and the macros' straps
+top    510 mA (321.1 mW: eight       from 91 VDD and 84 VSS bumps through M9 and  2.7%   1.91%
+       slices and 5 mW of its own)   M8, then M7 and M6 down to every slice's M5
+=====  ============================  ===========================================  =====  ========
+
+The slice carries only its own current across one M5 strap pitch, so its
+share is small and it keeps about a third of it as margin. The top carries
+eight times that from its bumps, so most of the drop falls there.
+
+Sign-off takes a slice's current at the top along the slice's middle row,
+so at the top it reaches that row through M7 and the slice's own M5 straps,
+and these carry most of the drop: with the grid of release 1.0 the top read
+2.67% on VDD and 2.64% on VSS. Over each row of slices the top therefore
+has two more M8 pairs between each two of its M8 pairs, so that every M7
+strap there is fed from M8 each 8.3 um instead of each 25 um. Signals stop
+at M7, so the finish stage adds these pairs and their vias after routing.
+Made at the grid stage, the same pairs changed the tree's routing, and its
+latest tap came 18 ps later.

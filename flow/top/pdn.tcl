@@ -67,8 +67,8 @@ puts "pdn: [llength [dict get $bumps VDD]] VDD and [llength [dict get $bumps VSS
 # The top's own rows reach M6 by M5 straps outside the slices, as in a
 # slice.  The level table's and the router's arithmetic in the spine draws
 # up to six times the spine's mean at the tool's default activity.  With
-# M5 every 2.7 um and M7 every 10.8 um the rails there dropped 2.0% at
-# placement against the top's 1.5%; M5 every 1.35 um and M7 every 5.4 um
+# M5 every 2.7 um and M7 every 10.8 um the rails there dropped 2.0% on the
+# layout tool's analysis at placement; M5 every 1.35 um and M7 every 5.4 um
 # bring that to 1.4%.  Denser M6 and M7 and wider M5 dropped less still,
 # but crowded the H-tree off its straight runs.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
