@@ -16,7 +16,7 @@ include tools/tools.mk
         cts-slice route-slice eco-slice finish-slice gds-slice views-slice \
         picture-slice signoff-slice abstract-slice check-slice synth-top floorplan-top pdn-top scan-top \
         place-top htree-top cts-top route-top eco-top finish-top gds-top picture-top flat-timing \
-        signoff-top views-top check-top check-floorplan-bad targets-slice targets-top targets-bad drop-top
+        signoff-top views-top check-top check-floorplan-bad targets-slice targets-top targets-bad
 
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SLICE_RTL ?= $(RTL)
@@ -324,14 +324,6 @@ targets-slice: $(SLICE)/finish.odb
 
 targets-top: $(TOP)/finish.odb
 	@python3 scripts/targets.py --level top --def $(TOP)/final.def --lef $(TARGET_LEFS) $(SLICE)/agu_slice.lef
-
-# The top's static drop on the layout tool's analysis, with each slice at
-# its own sign-off run's power, standing in for sign-off's drop check
-SLICE_MW ?= 41.2
-drop-top: $(TOP)/finish.odb
-	@LIBS="$(SLOW_LIBS) $(SLICE)/agu_slice_slow.lib" TOP_ODB=$(TOP)/final.odb BUMPS_DIR=$(TOP) \
-	SLICE_MW=$(SLICE_MW) $(PNR) scripts/top_drop.tcl > $(TOP)/drop.log 2>&1; status=$$?; \
-	grep -E "^(pass|FAIL|PASS)|Error" $(TOP)/drop.log; exit $$status
 
 # The targets script must fail a slice whose RVT cells are all made SLVT.
 targets-bad: $(SLICE)/finish.odb

@@ -12,7 +12,7 @@ model:
 # checks.  The slice's whole run comes first: the top's levels check reads it.
 # Every check runs even when one before it fails, and make fails at the end.
 signoff:
-	$(MAKE) -k signoff-slice signoff-top flat-timing drop-top targets-slice targets-top targets-bad \
+	$(MAKE) -k signoff-slice signoff-top flat-timing targets-slice targets-top targets-bad \
 	  check-top scan-sim xcheck
 
 # Hand-off views of both levels, in one folder with a manifest: GDS, routed

@@ -7,9 +7,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # The M5 straps are the slice's supply pins: the top joins them from M6.
-# A pair every 5.4 um let the rails drop 1.6% at placement, over the slice's
-# 1.5%; a pair every 2.7 um drops 0.6% and leaves 85% of the M5 tracks to
-# signals.
+# A pair every 5.4 um let the rails drop 1.6% on the layout tool's analysis
+# at placement; a pair every 2.7 um drops 0.6% there and leaves 85% of the
+# M5 tracks to signals.
 define_pdn_grid -name core -voltage_domains CORE -pins M5
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
