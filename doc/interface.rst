@@ -20,17 +20,17 @@ Surfaces and addresses
 Descriptor fields
 ~~~~~~~~~~~~~~~~~
 
-=================  ========================  =============================
-field              range                     meaning
-=================  ========================  =============================
-base               45 bits, 512-byte aligned byte address of level 0, layer 0
-width              1 to 16384                level-0 width in texels
-height             1 to 16384                level-0 height in rows
-texel code ``t``   0 to 4                    bytes per texel is ``2**t``
-levels             1 to 15                   mip levels
-layers             1 to 2048                 array layers
-block code ``b0``  0 to 5                    level-0 block height is ``2**b0`` GOBs
-=================  ========================  =============================
+=================  ==========================  =======================================
+field              range                       meaning
+=================  ==========================  =======================================
+base               45 bits, 512-byte aligned   byte address of level 0, layer 0
+width              1 to 16384                  level-0 width in texels
+height             1 to 16384                  level-0 height in rows
+texel code ``t``   0 to 4                      bytes per texel is ``2**t``
+levels             1 to 15                     mip levels
+layers             1 to 2048                   array layers
+block code ``b0``  0 to 5                      level-0 block height is ``2**b0`` GOBs
+=================  ==========================  =======================================
 
 Block-linear layout
 ~~~~~~~~~~~~~~~~~~~

@@ -11,19 +11,19 @@ detailed route, and an extraction for the report.
 Result
 ------
 
-=================================  ==========================
-Figure                             Value
-=================================  ==========================
-Global route                       no overflow; 10 gcell edges
-                                   over the adjusted capacity,
-                                   all with free tracks
-Setup WNS at global route          -115.1 ps (before repair)
-Ends failing setup at global route 798 (before repair)
-Router violations                  0, after 8 iterations
-Stage time                         38 s
-Setup WNS / TNS reported           -88.3 ps / -453.6 ps
-Hold WNS reported                  +5.3 ps
-=================================  ==========================
+==================================  ===========================
+Figure                              Value
+==================================  ===========================
+Global route                        no overflow; 10 gcell edges
+                                    over the adjusted capacity,
+                                    all with free tracks
+Setup WNS at global route           -115.1 ps (before repair)
+Ends failing setup at global route  798 (before repair)
+Router violations                   0, after 8 iterations
+Stage time                          38 s
+Setup WNS / TNS reported            -88.3 ps / -453.6 ps
+Hold WNS reported                   +5.3 ps
+==================================  ===========================
 
 Diagnosis
 ---------

@@ -16,14 +16,14 @@ against the routed slice's views.
 Result
 ------
 
-=====================================  ==============  ==============
-Figure                                 placed abstract routed views
-=====================================  ==============  ==============
-Slice clock pin capacitance            1155 fF         2.4 fF
-Slowest tap at SS                      702.9 ps        317.5 ps
-Tap spread at SS / FF                  377.6 / 300.0   1.4 / 0.9 ps
-Tap report                             FAIL            PASS
-=====================================  ==============  ==============
+=====================================  ===============  ==============
+Figure                                 placed abstract  routed views
+=====================================  ===============  ==============
+Slice clock pin capacitance            1155 fF          2.4 fF
+Slowest tap at SS                      702.9 ps         317.5 ps
+Tap spread at SS / FF                  377.6 / 300.0    1.4 / 0.9 ps
+Tap report                             FAIL             PASS
+=====================================  ===============  ==============
 
 Diagnosis
 ---------

@@ -12,17 +12,17 @@ the bump columns.  Grid variants on the placed top, then on the routed one.
 Result
 ------
 
-========================================================  =========  =========
-Grid (spine)                                              VDD        VSS
-========================================================  =========  =========
+=========================================================  =========  =========
+Grid (spine)                                               VDD        VSS
+=========================================================  =========  =========
 Stock: M5 2.7 um, M6 5.4 um, M7 10.8 um, M9 43.2 um        2.74 %     2.58 %
-Bumps planned, M9 under them                              2.03 %     1.58 %
-and M7 every 5.4 um                                       1.75 %     1.66 %
-and M5 every 1.35 um (placement)                          1.43 %     1.35 %
-Same grid, routed top with trees and hold buffers         2.12 %     1.78 %
-and M6 every 2.7 um in the spine (routed cells)           1.72 %     1.40 %
-Wide M5, M6 2.7 um in the spine, M7 2.7 um (routed cells) 1.33 %     1.06 %
-========================================================  =========  =========
+Bumps planned, M9 under them                               2.03 %     1.58 %
+and M7 every 5.4 um                                        1.75 %     1.66 %
+and M5 every 1.35 um (placement)                           1.43 %     1.35 %
+Same grid, routed top with trees and hold buffers          2.12 %     1.78 %
+and M6 every 2.7 um in the spine (routed cells)            1.72 %     1.40 %
+Wide M5, M6 2.7 um in the spine, M7 2.7 um (routed cells)  1.33 %     1.06 %
+=========================================================  =========  =========
 
 Diagnosis
 ---------

@@ -1,5 +1,5 @@
 Top run 09: scan data, reset gate and tree aim at the clock-tree stage
-=====================================================================
+======================================================================
 
 Cause
 -----

@@ -97,19 +97,19 @@ inside it, so the top could not match the slice's GDS to that run. The
 slice and then the top were run whole again from the project's own build
 folder (below).
 
-==============================  ==============
-Figure (first whole run)        Value
-==============================  ==============
-Setup slack (func, SS)          +12.8 ps
-Hold slack (func, SS / TT / FF) +10.4 / -0.07 / -8.3 ps
-Mean clock arrival, top (SS)    541.8 ps
-Clock skew, top's registers     33.5 ps
-Placed cells (top only)         32263
-Synthesized cells (top only)    16822
-Power (workload, both levels)   335.7 mW
-Wire length                     354531 um
-DRC violations (judged rules)   0
-==============================  ==============
+===============================  =======================
+Figure (first whole run)         Value
+===============================  =======================
+Setup slack (func, SS)           +12.8 ps
+Hold slack (func, SS / TT / FF)  +10.4 / -0.07 / -8.3 ps
+Mean clock arrival, top (SS)     541.8 ps
+Clock skew, top's registers      33.5 ps
+Placed cells (top only)          32263
+Synthesized cells (top only)     16822
+Power (workload, both levels)    335.7 mW
+Wire length                      354531 um
+DRC violations (judged rules)    0
+===============================  =======================
 
 The second whole run (``-j 13``, 56 minutes), after the slice's run 15w,
 reads the slice's run by its GDS and passes levels::
