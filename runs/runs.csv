@@ -46,3 +46,11 @@ slice_19,inputs' hold budget -16 ps,finish,-35.1,,2.8,,,,layout tool's reading; 
 slice_20,ready inputs reach only their port's output registers (RTL aec8559); inputs' hold budget -26 ps,signoff,28.3,0.0,11.4,,0,5272.3,release run: SIGNOFF PASS; utilization 53.7%
 top_19,top on slice 20,signoff,22.0,0.0,6.0,,0,,sign-off slack only before the release run; flat insertion 576.9 ps and skew 58.6 ps
 slice_21,tests for the surviving mutants (tracker full, reset on drained strip queue),bench,,,,,,,mutants 28 of 30 (93.3%) and 17 of 20 (85%) as before; survivors argued in the record
+top_20,ring links timed flat on the layouts of top run 19,flat timing,56.7,,11.4,,,,each link's worst: setup +301.0 ps at SS and hold +100.5 ps at FF
+top_21a,M8 pairs every 8.3 um and four M9 straps a column over the whole die at the grid stage,finish,-23.7,-3583.1,,,,24181.6,layout tool's reading; taps 402.0 ps after the ECO; dropped
+top_21e,M8 and M9 as in top_21a drawn in a grid of each slice's own at the grid stage,route,,,,,,,latest tap 391.4 ps after routing; cut the top's M8 and M9 straps and pins at the slices; dropped
+top_21b,M8 over slice rows and four M9 straps a column at the grid stage,route,,,,,,,latest tap 404.7 ps after routing; dropped
+top_21c,M8 over slice rows at the grid stage,route,,,,,,,latest tap 396.1 ps after routing; dropped
+top_21d,four M9 straps a column at the grid stage,route,,,,,,,latest tap 382.7 ps after routing; dropped
+top_21,two more M8 pairs over each slice row after routing,signoff,22.0,0.0,6.0,,0,5729.6,sign-off drop at SS 1.78 / 1.91% (2.67 / 2.64% before); routing and taps those of top run 19
+release_1_1,make signoff from a clean checkout with the lock compared (slice run 20; top run 21),signoff,22.0,0.0,6.0,,0,5729.6,SIGNOFF PASS at both levels and in both release runs; own checks pass

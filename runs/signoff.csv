@@ -12,7 +12,7 @@ agu_slice,exceptions,6
 agu_slice,hold_slack_ns,0.011367
 agu_slice,max_delays_ns,10.909
 agu_slice,period_ns,0.909
-agu_slice,power_mw,41.0596
+agu_slice,power_mw,39.4458
 agu_slice,setup_slack_ns,0.028257
 agu_slice,synth_cells,23427
 agu_slice,timed_endpoints,32015
@@ -30,7 +30,7 @@ agu_top,exceptions,11
 agu_top,hold_slack_ns,0.006016
 agu_top,max_delays_ns,37.727
 agu_top,period_ns,0.909
-agu_top,power_mw,336.148
+agu_top,power_mw,321.12
 agu_top,setup_slack_ns,0.021973
 agu_top,synth_cells,16813
 agu_top,timed_endpoints,45968

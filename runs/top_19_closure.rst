@@ -74,24 +74,28 @@ and SRAM clock pins, mode ``func``::
   info clock insertion   381.6 ps against 600 (  400.6 ps derated)   (FF)
   info clock skew         43.2 ps against 100 (   79.2 ps derated)   (FF)
 
-The worst ``clk`` path of each class, in ps (``<mode>_<corner>_worst.rpt``):
+The worst ``clk`` path of each class, in ps (``<mode>_<corner>_worst.rpt``).
+The row through the ring pins first stood as the ring link's setup, but it
+is a reset path; the link's own row was added from top run 20, which timed
+each link on these layouts:
 
-============================  ======  ===================================================================  =======
-check                         corner  path                                                                 slack
-============================  ======  ===================================================================  =======
-setup, all paths (func)       SS      ``ret1_data[247]`` to ``u_slice1/u_return_path.held[247]``          +56.7
-hold, all paths (func)        SS      ``u_router.strip_word[32]`` to ``u_router.s2_first_column[6]``       +32.8
-setup, all paths (func)       FF      ``rd5_ready`` to ``u_slice5/u_read_issue.skid_full``                 +235.3
-hold, all paths (func)        FF      ``u_slice0/u_out_seq.front_entry[3]`` to ``u_line_tracker.returned``  +11.4
-setup, all paths (shift)      SS      ``scan_in[8]`` to ``u_router.s0_request[18]``                        +5576.9
-hold, all paths (shift)       FF      as in func                                                           +11.4
-ring link, setup              SS      ``u_slice7/u_reset_sync.stage2`` to ``u_slice0/u_ring_merge``         +245.2
-ring link, hold               FF      ``u_slice5/u_ring_merge.out_word[29]`` to ``u_slice6/...record_stored``  +100.5
-top to slice, setup           SS      ``u_spine1.valid_q`` to ``u_slice1/u_strip_queue`` clock gate         +273.9
-top to slice, hold            FF      ``rd0_ready`` to ``u_slice0/u_read_issue.rd_full`` (shift)           +26.7
-slice to top, setup           SS      ``u_slice4/u_reset_sync.stage2`` to ``u_reg_port...slice_error_q[4]``  +300.2
-slice to top, hold            FF      ``u_slice0/err_pulse`` to ``u_reg_port...slice_error_q[0]``           +74.9
-============================  ======  ===================================================================  =======
+========================  ======  =======================================================================  =======
+check                     corner  path                                                                     slack
+========================  ======  =======================================================================  =======
+setup, all paths (func)   SS      ``ret1_data[247]`` to ``u_slice1/u_return_path.held[247]``               +56.7
+hold, all paths (func)    SS      ``u_router.strip_word[32]`` to ``u_router.s2_first_column[6]``           +32.8
+setup, all paths (func)   FF      ``rd5_ready`` to ``u_slice5/u_read_issue.skid_full``                     +235.3
+hold, all paths (func)    FF      ``u_slice0/u_out_seq.front_entry[3]`` to ``u_line_tracker.returned``     +11.4
+setup, all paths (shift)  SS      ``scan_in[8]`` to ``u_router.s0_request[18]``                            +5576.9
+hold, all paths (shift)   FF      as in func                                                               +11.4
+through ring pins, setup  SS      ``u_slice7/u_reset_sync.stage2`` to ``u_slice0/u_ring_merge``            +245.2
+ring link 7 to 0, setup   SS      ``u_slice7/u_ring_merge.out_full`` to ``u_slice0/...record_count[3]``    +301.0
+ring link, hold           FF      ``u_slice5/u_ring_merge.out_word[29]`` to ``u_slice6/...record_stored``  +100.5
+top to slice, setup       SS      ``u_spine1.valid_q`` to ``u_slice1/u_strip_queue`` clock gate            +273.9
+top to slice, hold        FF      ``rd0_ready`` to ``u_slice0/u_read_issue.rd_full`` (shift)               +26.7
+slice to top, setup       SS      ``u_slice4/u_reset_sync.stage2`` to ``u_reg_port...slice_error_q[4]``    +300.2
+slice to top, hold        FF      ``u_slice0/err_pulse`` to ``u_reg_port...slice_error_q[0]``              +74.9
+========================  ======  =======================================================================  =======
 
 ==============================  ============  ============
 Figure                          top run 13    top run 19
