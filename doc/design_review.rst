@@ -189,3 +189,49 @@ Second round
      - The tracker builds ``TRACKED_LINES + 4`` entries (62 at the chosen 58). The
        sustained workload runs at a round trip of ``4 * TRACKED_LINES - 1``.
      - ``workload`` run
+
+Drop budget review
+------------------
+
+After release 1.0 one reviewer, with only the requirements, the plan and
+the release figures, worked the drop budget through a proposed new share.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The drop was judged at the typical corner (0.70 V) while every target
+       stands at SS (0.63 V): 15.8 mV at ``u_slice1`` is 2.26% of 0.70 V but
+       2.51% of 0.63 V.
+     - serious
+     - The limits of both levels set the power corner to SS.
+     - whole sign-off of both levels at SS (release 1.1 run)
+   * - 2
+     - A share of 0.5% in a slice and 2.5% at the top puts the headroom in the
+       slice, whose drop is small, and leaves the top at 2.67% on 2.5%.
+     - minor
+     - 0.3% in a slice and 2.7% at the top, in proportion to the figures at
+       SS, and the top's grid strengthened at its cause (design plan,
+       Power).
+     - top run 21: 1.78% and 1.91% at the top at SS
+   * - 3
+     - The drop stand-in types 1.5%, the top's configuration types each
+       slice's typical 41.2 mW, and the plan, notes and grid scripts cite the
+       old split.
+     - minor
+     - The top takes each slice's power from the slice's own run, the
+       stand-in leaves ``make signoff`` and the pending list, and the
+       documents follow the new share.
+     - release 1.1 run (power check: each slice at its run's 39.45 mW)
+   * - 4
+     - The plan spoke of 75 um from a slice's cells to the top's straps,
+       while the top's M6 straps land on the slice's M5 every 5.4 um.
+     - minor
+     - The plan speaks of one M5 strap pitch.
+     - design plan, Power

@@ -8,10 +8,10 @@ and power in the design plan.
 Where the figures come from
 ---------------------------
 
-Every layout figure below is from the release run of ``runs/``: slice run
-20 and top run 19, built by the flow of release 1.0 and signed off whole in
-one ``make signoff`` run. Each table names its source, so that the figures
-can be replaced from the next run's files:
+Every layout figure below is from the release 1.1 run of ``runs/``: slice
+run 20 and top run 21, built by the flow of release 1.1 and signed off
+whole in one ``make signoff`` run. Each table names its source, so that the
+figures can be replaced from the next run's files:
 
 - tap report: ``build/agu_top/finish_taps.txt``
 - flat timing: ``build/agu_top/flat/<mode>_<corner>.txt`` and
@@ -23,7 +23,8 @@ can be replaced from the next run's files:
   by ``flow/top/pdn.tcl``
 
 Every delay of the port budgets is from ``constraints/agu_top.sdc`` and
-``constraints/agu_slice.sdc`` of release 1.0.
+``constraints/agu_slice.sdc`` of release 1.1, which are those of release
+1.0.
 
 What the cluster must provide
 -----------------------------
@@ -56,7 +57,7 @@ mode ``shift``. ``cfg_clk`` enters on the west edge (M4, y = 172.572 um),
 at 5 ns in ``func`` and 10 ns in ``shift``, and clocks only the register
 port's 77 ``cfg_clk`` registers.
 
-What the cluster sees of ``clk`` behind the pin (release run, top run 19):
+What the cluster sees of ``clk`` behind the pin (release 1.1 run, top run 21):
 
 =========================================  ============  ============  ==========================
 figure                                     SS            FF            source
@@ -208,27 +209,36 @@ x = 635 um would stand half off the die, so there is none. Sign-off's drop
 check is fed at ten points on each of the two straps under every bump,
 which the power grid's stage writes for the sign-off configuration.
 
+Over each row of slices the top has two more M8 pairs between each two of
+its M8 pairs (one pair every 8.3 um from the slices' south to their north
+edge), joined to the M7 straps below and the M9 straps above. They carry
+no pins. The finish stage adds them after routing.
+
 Each rail carries the whole block's current. Sign-off puts the power at
-336.1 mW (release run, ``build/signoff/agu_top/report.json``: workload,
-``func``, TT; 329.6 mW of it the eight slices at the 41.2 mW that the top's
-configuration gives each, against 41.1 mW in the slice's own release run),
-so:
+321.1 mW at SS (workload, ``func``), of which 315.6 mW are the eight slices
+at the 39.45 mW of the slice's own run, 32.6 mW of each in its macros:
 
 =====  =========================  ======================
-rail   current                    per bump
+rail   current at SS (0.63 V)     per bump
 =====  =========================  ======================
-VDD    534 mA in (at 0.63 V)      5.9 mA (91 bumps)
-VSS    534 mA out (at 0.63 V)     6.4 mA (84 bumps)
+VDD    510 mA in                  5.6 mA (91 bumps)
+VSS    510 mA out                 6.1 mA (84 bumps)
 =====  =========================  ======================
 
-The current divides the TT power by SS's 0.63 V, the lowest supply, for a
-bound; at TT's 0.70 V it is 480 mA. The static drop is shared as
-1.5% inside a slice (0.15%, slice run 20) and 1.5% at the top. Sign-off
-reads 2.26% on VDD and 2.24% on VSS at the top, at the slices' own supply
-nodes, so the stacked drop is 2.42% and 2.39%, inside the specification's
-3% per rail but over the top's share (open, ``signoff/pending``). The
-project's analysis (``make drop-top``) reads 0.74% on VDD and 1.60% on VSS
-(open, row ``top_drop``).
+The static drop may reach 3% of the supply on each rail at SS, with 0.3%
+of it inside a slice and 2.7% at the top (design plan, Power). Sign-off
+reads:
+
+=====  ===========  ===========  ===========
+rail   slice        top          stacked
+=====  ===========  ===========  ===========
+VDD    0.19%        1.78%        1.97%
+VSS    0.19%        1.91%        2.10%
+=====  ===========  ===========  ===========
+
+The top's worst points are the slices' own supply nodes (11.2 mV at
+``u_slice1`` on VDD, 12.1 mV at ``u_slice3`` on VSS). A cluster grid that
+feeds the bumps with a drop of its own adds it to these figures.
 
 Keep-outs
 ---------
@@ -532,9 +542,9 @@ cells' 5%. These figures rest on it and are estimates:
 
 - SRAM timing at SS and FF: its clock-to-output and setup in every slice
   path through a macro, and its clock pin's load in the slice's tree.
-- Power: 336.1 mW for the block, of which 41.1 mW a slice, 32.6 mW of
-  that its four macros (slice run 20), and so the rail currents above.
-- Drop: the slice's 0.15% and the top's figures above, which take the
+- Power: 321.1 mW for the block at SS, of which 39.45 mW a slice, 32.6 mW
+  of that its four macros, and so the rail currents above.
+- Drop: the slice's 0.19% and the top's figures above, which take the
   slices' power from the same runs.
 
 Test

@@ -1,3 +1,90 @@
+Release 1.1
+===========
+
+Release 1.1 of Silica-AGU is the commit tagged ``v1.1``. Its figures come
+from one ``make signoff`` run from a clean checkout of commit ebe0e37 with
+an empty build folder, next to the locked limits so that the lock check
+compared them (the release record in ``runs/``). The commits between
+ebe0e37 and the tag add documents, run records and the recorded figures,
+and change neither the design nor its layouts.
+
+What changed since 1.0
+----------------------
+
+- The limits now judge the static drop at SS, where every target of the
+  specification stands, rather than at the sign-off command's typical
+  corner, and share the 3% per rail as 0.3% inside a slice and 2.7% at the
+  top, from each level's current and its path (design plan, Power). At SS
+  the release 1.0 top read 2.67% on VDD and 2.64% on VSS.
+- The top takes each slice's power from the slice's own sign-off run
+  (39.45 mW at SS) instead of a typed 41.2 mW.
+- The top has two more M8 pairs between each two of its M8 pairs over each
+  row of slices, added after routing, so that the current that sign-off
+  draws along each slice's middle row reaches it through shorter M7 runs.
+  Cells and signal routing are those of release 1.0, and the taps are
+  unchanged. The top's drop at SS is now 1.78% on VDD and 1.91% on VSS
+  (top run 21).
+- The project's stand-in for the top's drop (``make drop-top``) is
+  withdrawn, as it repeated sign-off's check.
+- The testbench holds every tracked line busy under a long round trip and
+  resets the slices with data behind the strip queue's closed gates. The
+  slice's five surviving mutants still survive; slice run 21 shows from
+  the RTL that three of them change no port and that the other two change
+  only what the specification leaves free.
+- Flat timing reports each ring link on its own, apart from reset paths,
+  and top run 20 explains why sign-off's setup at the top (+22.0 ps) reads
+  less than flat timing's (+56.7 ps).
+
+What is signed off
+------------------
+
+The block is signed off: the run gives SIGNOFF PASS at both levels and the
+project's own checks pass.
+
+The slice gives SIGNOFF PASS with 28 checks, and 30 in the release run of
+the sign-off command, whose faults check sees the floorplan check's and
+the targets script's bad inputs fail. Setup is met by 28.3 ps at SS and
+hold by 11.4 ps at FF. The slice draws 39.45 mW at SS and drops 0.19% on
+each rail against its 0.3%.
+
+The top gives SIGNOFF PASS with 29 checks, the design-rule check, LVS and
+the levels check among them, and 31 in its release run, whose faults
+check sees the targets script and the scan trace and shift fail on their
+bad inputs. Setup is met by 22.0 ps at SS and hold by 6.0 ps at FF in both
+modes. The block draws 321.1 mW at SS, and the top drops 1.78% on VDD and
+1.91% on VSS against its 2.7%, so the stacked drop is 1.97% and 2.10%
+against 3%.
+
+The project's own checks pass on both levels: flat timing in both modes at
+SS and FF with extracted parasitics (setup +56.7 ps, hold +11.4 ps, every
+ring link at least +301.0 ps of setup and +100.5 ps of hold, insertion
+576.9 ps against 600, skew 58.6 ps against 100), the scan shift through
+every chain, the four-state simulation, the targets scripts (hold cells
+5.7% and 8.5%, no SLVT, slice utilization 53.7%), the floorplan check and
+the tap report (taps 1.5 ps apart at SS and 7.4 ps at FF, 377.2 ps from
+the pin).
+
+Open items
+----------
+
+None is open in ``signoff/pending``. Five of the slice's 30 drawn mutants
+survive, inside the check's bars: three change no port, and two change
+only what the specification leaves free (slice run 21).
+
+Estimates
+---------
+
+As in release 1.0, every figure that rests on the SRAM's typical-only
+Liberty is an estimate: SRAM timing at SS and FF, the power (each slice's
+39.45 mW at SS, 32.6 mW of it in its macros, and the block's 321.1 mW),
+and the static drop at both levels, which takes that power.
+
+Hand-off
+--------
+
+``make handoff`` built the hand-off folder from the release run's build.
+Against release 1.0 only the top's layout changed, by the added M8 pairs.
+
 Release 1.0
 ===========
 
