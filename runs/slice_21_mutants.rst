@@ -32,7 +32,9 @@ failed the design check (``bench/runs: 13 runs (at most 12)``). The
 tracker run grew from 9,504 to 11,177 cycles and the core reset run from
 4,985 to 6,388, which adds about 1.3 s to the bench.
 
-All twelve runs pass on the unchanged RTL. The slice's design, bench and
+The two new checks, the tag against the reads outstanding and the peak of
+lines with reads outstanding, were seen to fail on the caught allocation
+mutants 0, 29, 102 and 103. All twelve runs pass on the unchanged RTL. The slice's design, bench and
 coverage checks pass on the new bench (100% of lines, 99.3% of branches),
 and so do the top's design and bench checks.
 
