@@ -54,4 +54,4 @@ top_21c,M8 over slice rows at the grid stage,route,,,,,,,latest tap 396.1 ps aft
 top_21d,four M9 straps a column at the grid stage,route,,,,,,,latest tap 382.7 ps after routing; dropped
 top_21,two more M8 pairs over each slice row after routing,signoff,22.0,0.0,6.0,,0,5729.6,sign-off drop at SS 1.78 / 1.91% (2.67 / 2.64% before); routing and taps those of top run 19
 release_1_1,make signoff from a clean checkout with the lock compared (slice run 20; top run 21),signoff,22.0,0.0,6.0,,0,5729.6,SIGNOFF PASS at both levels and in both release runs; own checks pass
-top_23,H-tree wires drawn on M6/M7 at 0.16 um before routing (scratch on the release 1.1 clock-tree database),detailed route,,,,,0,,router routed all eleven drawn nets again at least width; drawn wires and dont_touch do not hold a route
+top_23,H-tree wires drawn on M6/M7 at 0.16 um before routing (scratch on the release 1.1 clock-tree database),detailed route,,,,,37,,ordinary wires with dont_touch all routed again; as special wires all kept (37 violations from two drawn nets on one track)

@@ -1,5 +1,5 @@
-Top run 23: an H-tree drawn before routing is routed again
-===========================================================
+Top run 23: holding an H-tree drawn before routing
+==================================================
 
 We want the H-tree's wires to stay where the tree stage puts them, so that
 routing, the power grid and later ECOs cannot move the taps. This run tried
@@ -39,16 +39,35 @@ The log says why the width went::
 Detailed routing ended with 0 violations in 76 s. The drawn database and
 the routed one were compared net by net on the DEF.
 
+Second try: special wires
+-------------------------
+
+The same eleven nets were then drawn as special wires (0.16 um rectangles,
+VIA67 at the turns) and the nets marked special, as the grid's straps are,
+again from the clock-tree database and with the same routing. Every special
+wire came out of detailed routing exactly as drawn (the two DEFs' entries of
+each net are equal), and the router routed the other nets around them::
+
+  [WARNING DRT-9828] 11 signal net(s) marked special stay as they are: open
+  htree_trunk_0_clock htree_trunk_1_clock ...
+
+The route ended with 37 violations, all between htree_trunk_0_clock and
+htree_trunk_1_clock at x = 629.2 um: the scratch script put both nets'
+vertical runs down the east margin on the same M7 track, so they overlap
+(cut short and end-of-line keep-out on V6, M6 and M7). That is a fault of
+the drawing, not of the method. The pins were left unconnected, since only
+the M6 and M7 runs were drawn.
+
 Conclusion
 ----------
 
 Ordinary wires, dont_touch included, do not hold a route through global and
-detailed routing. The next try holds the tree as the grid is held: the tree
-stage draws each tree net's wires as special wires of a special net, so the
-routers treat them as fixed metal, and the finish stage turns them back into
-ordinary routed wires before the final DEF, so that extraction and sign-off
-read them as signal wires. The pin access (a via stack from each buffer's M1
-pin to M6) must then be drawn by the script too. The wide wire is kept in
-view, since the tree's delay is mostly wire resistance.
+detailed routing, while special wires do. The tree stage will therefore
+draw each tree net as special wires, each net on a track of its own,
+together with the via stacks from each buffer's M1 pin to M6, and the
+finish stage will turn them back into ordinary routed wires before the
+final DEF, so that extraction and sign-off read them as signal wires. The
+wide wire is kept in view, since the tree's delay is mostly wire
+resistance.
 
-Not checked: timing and taps of this run, which was not meant to be used.
+Not checked: timing, taps and connectivity of either try, which were not meant to be used. The scratch scripts are not part of the flow.
