@@ -31,6 +31,10 @@ PNR_HOOK_FINISH = tools/laypnr_finish.tcl
 # PNR_HOOK_HTREE
 PNR_HOOK_HTREE = tools/laypnr_htree.tcl
 
+# laypnr's extraction of the H-tree's held nets alone, through
+# PNR_HOOK_TREE_EXTRACT
+PNR_HOOK_TREE_EXTRACT = tools/laypnr_tree_extract.tcl
+
 # OpenSTA alone, for flat timing across the levels
 STA_RUN = sta -no_init -no_splash -exit
 
