@@ -61,7 +61,7 @@ SIGNOFF_SDC_DIR = /opt/signoff
 SIGNOFF_FLAGS ?=
 
 export THREADS PLATFORM_DIR TECH_LEF MACRO_LEF DONT_USE PNR_HOOK_SDC PNR_HOOK_REPAIR PNR_HOOK_FINISH PNR_CTS_OPTIONS \
-  PNR_HOOK_HTREE
+  PNR_HOOK_HTREE PNR_HOOK_TREE_EXTRACT
 export CELL_LEFS := $(CELL_LEFS)
 export SLOW_LIBS := $(SLOW_LIBS)
 export FAST_LIBS := $(FAST_LIBS)
@@ -227,7 +227,7 @@ place-top: $(TOP)/place.odb
 
 # Clock: the H-tree from the northeast corner to the taps, then the top's
 # own trees under its four taps
-TOP_CLOCK = scripts/tap_report.tcl flow/top/clock_procs.tcl $(PNR_HOOK_HTREE)
+TOP_CLOCK = scripts/tap_report.tcl flow/top/clock_procs.tcl $(PNR_HOOK_HTREE) $(PNR_HOOK_TREE_EXTRACT)
 $(eval $(call pnr_stage,$(TOP),agu_top,flow/top,htree,$(TOP)/place.odb,$(SLICE_VIEWS) $(TOP_CLOCK),constraints/agu_top.sdc,$(TOP_VIEWS)))
 $(eval $(call pnr_stage,$(TOP),agu_top,flow/top,cts,$(TOP)/htree.odb,$(SLICE_VIEWS) $(TOP_CLOCK) flow/report_procs.tcl flow/route_procs.tcl $(PNR_HOOK_REPAIR),constraints/agu_top.sdc,$(TOP_VIEWS)))
 $(eval $(call pnr_stage,$(TOP),agu_top,flow/top,route,$(TOP)/cts.odb,$(SLICE_VIEWS) $(TOP_CLOCK) flow/report_procs.tcl flow/route_procs.tcl $(PNR_HOOK_REPAIR),constraints/agu_top.sdc,$(TOP_VIEWS)))
@@ -272,14 +272,16 @@ $(TOP)/agu_top_%.lib: $(TOP)/views.sig
 
 $(TOP)/agu_top.lef: $(TOP)/agu_top_slow.lib
 
-# The top's M5 to M7 straps, a few microns apart, would cover the slices,
-# so its picture shows the M8 and M9 straps of its grid alone.
+# The top's picture shows the slices with their macros and the H-tree: the
+# power nets, the other signals and the cells would cover them, and the
+# layers below M6 carry only the tree's short ends.
 picture-top: doc/images/agu_top.png
 
-doc/images/agu_top.png: $(TOP)/finish.odb flow/picture.tcl
+doc/images/agu_top.png: $(TOP)/finish.odb $(SLICE)/finish.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	@QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP)/final.def IMAGE=$@ MACRO_LEF="$(MACRO_LEF) $(SLICE)/agu_slice.lef" \
-	PICTURE_RESOLUTION=1.1 PICTURE_HIDDEN="Layers/M5 Layers/M6 Layers/M7" \
+	INNER_DEF=$(SLICE)/final.def INNER_MASTER=agu_slice PICTURE_RESOLUTION=1.1 \
+	PICTURE_HIDDEN="Nets/Signal Nets/Power Nets/Ground Instances/StdCells Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M8 Layers/M9" \
 	$(OPENROAD_RUN) flow/picture.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
 
 # Flat timing of both levels on extracted wires: the top's netlist with each

@@ -250,12 +250,68 @@ depth as the slice taps, clock the top's own registers through trees balanced
 to the slices' mean register arrival, which the slice's views stage writes at
 each corner. Buffers are LVT.
 
-Routing moves the taps apart: the two halves of the tree below the root take
-different detours, and the east half arrived 30 ps early in top run 11. The
-ECO therefore sizes the last buffer of each half on extracted wires, then each
-tap. The top's scan chains are stitched again by clock leaf once the trees
+The top's scan chains are stitched again by clock leaf once the trees
 stand, so that a hop between neighbouring flops shares its clock down to the
 leaf and needs no hold buffer.
+
+The tree's wires
+~~~~~~~~~~~~~~~~
+
+The tree stage places the buffers and then routes the clock pin's net, the
+trunk, the root's net and the two halves' nets on their own, before any
+other net has a wire, on M6 and M7 only. It then holds them. These nets and
+the cells on them are dont_touch, and the routing stages mark the nets
+special while the global and detailed routers run, so that both route the
+rest around their wires and move none of them. The short nets from a column
+buffer to its three taps, and the taps' own nets, stay with the router,
+because the taps are sized again on the routed top.
+
+The grid is drawn before the tree stage, so a change of the grid can still
+move the tree, but only through the tree stage's own route, which has
+nothing else to avoid. When the tree was routed with everything else,
+every change of the grid moved it, and its taps with it (top run 21).
+Routing beside the held wires matters too: signal wires on the next tracks
+put up to 30 fF of coupling on the root's net, and dont_touch alone let the
+detailed router move held wires to make way. The tree stage therefore
+blocks the two tracks on each side of every held run longer than 2 um, on
+the run's own layer, with strips of the least width, and the finish stage
+removes the strips before the final database.
+
+Routed alone, each held net is a straight M7 run down the east margin or a
+straight M6 run along the spine. The span that holds the trunk's corner
+turns from M7 to M6, and where two of the tree's nets share a stretch of
+the spine they take neighbouring tracks: the trunk's last span and the
+root's east branch both run between x = 315 and 470 um.
+
+The wires are the least width (32 nm; 11.9 ohm and 0.18 fF per um on M6,
+12.5 ohm and 0.15 fF per um on M7) under a rule of double spacing. A wider
+wire would cut the resistance, but the kit's vias must be exactly as wide
+as the M6 or M7 wire that they land on, so a wide run needs a narrow neck
+at every via, and the router draws wide M6 and M7 wires at the least width.
+
+Spans and buffers
+~~~~~~~~~~~~~~~~~
+
+A span of length L between two buffers costs the buffer's delay t and about
+0.5 r c L^2 in the wire. With t near 28 ps for a loaded BUFx16f at SS and
+r c = 2.1e-3 ps/um^2 on M6, the delay per micron is least at
+L = sqrt(2 t / (r c)), about 163 um, and stays within 5% of that least
+value from 120 to 220 um. On M7 (r c = 1.9e-3 ps/um^2) the least lies at
+173 um. The script cuts each run into the fewest equal spans of at most
+220 um. The trunk's 481 um (167 um down the margin and 314 um along the
+spine) become three spans of 160 um, each half's 156 um one span, and each
+column pair's 78 um one span. Four spans of 120 um, as in release 1.1,
+cost a buffer more and read 346 ps at the tree stage against 326 ps.
+
+The trunk's buffers are BUFx16f. The root is a BUFx24, since it drives both
+halves, 312 um of wire in all. Each half's last buffer is sized by the tree
+stage on the held wires, extracted: of the pairs of sizes that bring the
+taps within 2 ps of the least spread at SS and FF together, the one with
+the earliest latest tap is taken. The column buffers are BUFx12f. Each tap
+is sized from BUFx4 to BUFx24 for its own arrival, once at the tree stage
+and again in the ECO on the extracted routed top, to even out the short tap
+nets and what the routing beside the tree adds. The root stands at the
+centre between columns 1 and 2, so that both halves have the same wire.
 
 Insertion and skew
 ~~~~~~~~~~~~~~~~~~
@@ -268,26 +324,33 @@ hold checks, which credit the common path, and counted into the latencies
 they would make a sink 600 ps down the tree read 60 ps of skew against
 itself. Flat timing prints the derated figures beside the judged ones.
 
-The corner entry puts about 710 um of wire between the pin and a tap, and
-the shares are these:
+The H-tree's share ends at each slice's clock pin, and at each top tree's
+root, and the slice's share starts there. The shares are these:
 
 =================================  ==============  =========
 share                              insertion (ps)  skew (ps)
 =================================  ==============  =========
-pin to the taps (H-tree)           365             20
+pin to the taps (H-tree)           345             10
 tap to a slice's sinks             225             60
-top's registers                    (inside)        20
-total                              590             100
+top's registers, either side       10              20
+total                              580             90
 =================================  ==============  =========
 
-The tap spread of 20 ps is the specification's own limit. Inside a slice,
-the registers and the four SRAMs must lie within 60 ps of each other, and
-the latest within 225 ps of the tap, which with 365 ps to the taps leaves
-10 ps of the 600. The top's own registers hang on four taps of their own
-through trees balanced to the slices' mean arrival, and may lie up to 20 ps
-outside the slices' window. An SRAM's clock pin is a sink like any
-register's, so each SRAM's clock buffer is hung at the level of the tree
-that brings it nearest the registers' mean.
+The taps are aimed at 10 ps of spread at SS and at FF, half the
+specification's 20 ps, so that the limit holds on either extraction of the
+top. Inside a slice, the registers and the four SRAMs must lie within 60 ps
+of each other, and the latest within 225 ps of its clock pin. The top's own
+registers hang on four taps of their own through trees balanced to the
+slices' mean arrival, and must lie within 10 ps of the slices' window on
+either side, so that all sinks of both levels lie within 10 + 60 + 2 x 10
+= 90 ps, and the latest within 345 + 225 + 10 = 580 ps of the pin, which
+leaves 20 ps of the 600. An SRAM's clock pin is a sink like any register's,
+so each SRAM's clock buffer is hung at the level of the tree that brings
+it nearest the registers' mean.
+
+The held tree reads 339 ps from the pin to the latest tap at SS on the
+finished top (top run 26), 38 ps less than release 1.1's tree, which the
+router had detoured.
 
 ``cfg_clk`` enters on the west edge and clocks only the register port's
 ``cfg_clk`` side (77 registers). The two clocks are asynchronous. The only
@@ -323,6 +386,16 @@ ports                           input (ps)  output (ps)  derivation
 ``err``                                     500          up to 550 um west to the status register
 ``scan_*``                      40%         40%          of the period
 ==============================  ==========  ===========  ==========================================
+
+For hold, every input of the slice keeps 26 ps inside the slice. The top
+times a slice's ports from one of its own registers, and the timer credits
+no common path between that register's clock and the slice's pin, so a
+path into a slice sees the 5% derates on the H-tree above the tap each way:
+0.10 x 258 ps at FF for release 1.1's tree, and 0.10 x 234 ps for the held
+tree. The outputs keep none, since at the top each passes a port buffer
+and has the setup to spare for the top's own hold cells. Flat timing times
+every ring link at SS and FF, the links between slices that share only the
+root included.
 
 Timing exceptions
 ~~~~~~~~~~~~~~~~~
@@ -382,7 +455,9 @@ so at the top it reaches that row through M7 and the slice's own M5 straps,
 and these carry most of the drop: with the grid of release 1.0 the top read
 2.67% on VDD and 2.64% on VSS. Over each row of slices the top therefore
 has two more M8 pairs between each two of its M8 pairs, so that every M7
-strap there is fed from M8 each 8.3 um instead of each 25 um. Signals stop
-at M7, so the finish stage adds these pairs and their vias after routing.
-Made at the grid stage, the same pairs changed the tree's routing, and its
-latest tap came 18 ps later.
+strap there is fed from M8 each 8.3 um instead of each 25 um. The grid
+stage draws them with the rest of the grid. In release 1.1 the finish
+stage added them after routing, because made at the grid stage they moved
+the routed tree and its latest tap came 18 ps later. The tree is now held,
+and with the pairs at the grid stage its taps after routing read within
+0.3 ps of those with the pairs left out (top run 26).

@@ -3,7 +3,7 @@
 # against the limit.  The tap nets are found by their prefix, htree_tap_.
 
 set tap_spread_limit 20.0
-set tap_insertion_limit 380.0
+set tap_insertion_limit 350.0
 
 # Latest rising arrival of clk at a pin in one scene, in ps
 proc clock_arrival {pin scene} {

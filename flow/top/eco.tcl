@@ -14,10 +14,9 @@ read_spef $level_dir/route.spef
 puts "eco: before, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
 
 # Taps
-# The routed H-tree's branches differ by their detours; the taps' sizes
-# even that out, as at the tree stage but on extracted wires.
+# The taps' sizes even out what the routing beside the held tree and the
+# taps' own nets add, as at the tree stage but on extracted wires.
 global_route -start_incremental
-balance_halves $tap_cells
 balance_taps $tap_cells
 legalize_tree
 write_tap_report $level_dir/${stage}_balanced_taps.txt
@@ -44,7 +43,9 @@ check_placement -verbose
 global_route -end_incremental
 global_connect
 
+hold_tree_wires 1
 route_detail M7 $level_dir/eco_drc.rpt
+hold_tree_wires 0
 save_stage
 
 extract_stage

@@ -10,7 +10,7 @@ set root_cell BUFx24_ASAP7_75t_L
 set column_cell BUFx12f_ASAP7_75t_L
 
 # Longest wire between two buffers of the tree
-set max_span 160.0
+set max_span 220.0
 
 # Geometry
 # The slices' clock pins sit at the centre of their inner edges, so the
@@ -282,9 +282,67 @@ check_placement
 # Routing layers and rule of the tree's nets
 keep_htree_rules
 
-# Tap sizes and report on placement wires, clocks propagated through the tree
+# Held routes
+# The trunk, the root and the halves are routed now, alone on M6 and M7,
+# and held, so that the grid, the routing of the rest and the ECOs leave
+# them in place.  Routed with the rest, they moved with every change of
+# the grid (top run 21).
+set fixed [fixed_tree_nets]
+route_tree_alone $fixed
+
+# Halves and taps
+# The held nets are extracted and the rest estimated.  A half's last
+# buffer that takes another size has its two nets routed again.
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+proc tree_parasitics {} {
+  set hidden [hide_others $::fixed]
+  source $::env(PNR_HOOK_TREE_EXTRACT)
+  write_spef -nets [get_nets $::fixed] $::level_dir/htree.spef
+  show_again $hidden
+  estimate_parasitics -placement
+  read_spef $::level_dir/htree.spef
+}
+tree_parasitics
+set halves {}
+foreach inst [$block getInsts] {
+  if {[regexp {^htree_(west|east)_\d+$} [$inst getName]]} {
+    dict set halves [$inst getName] [[$inst getMaster] getName]
+  }
+}
+unset_dont_touch [get_cells [dict keys $halves]]
+balance_halves $tap_cells
+set_dont_touch [get_cells [dict keys $halves]]
+set changed {}
+set resized {}
+dict for {name cell} $halves {
+  set inst [$block findInst $name]
+  if {[[$inst getMaster] getName] ne $cell} {
+    lappend resized $inst
+    foreach pin {A Y} {
+      lappend changed [[[$inst findITerm $pin] getNet] getName]
+    }
+  }
+}
+if {[llength $changed]} {
+  foreach inst $resized {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+  foreach inst $resized {
+    $inst setPlacementStatus FIRM
+  }
+  check_placement -verbose
+  set changed [lsort -unique $changed]
+  unset_dont_touch [get_nets $changed]
+  foreach name $changed {
+    odb::dbWire_destroy [[$block findNet $name] getWire]
+  }
+  route_tree_alone $changed
+  tree_parasitics
+}
+report_tree_wires $fixed
+guard_held_runs $fixed
+
 balance_taps $tap_cells
 legalize_tree
 write_tap_report $level_dir/${stage}_taps.txt
