@@ -330,10 +330,10 @@ root, and the slice's share starts there. The shares are these:
 =================================  ==============  =========
 share                              insertion (ps)  skew (ps)
 =================================  ==============  =========
-pin to the taps (H-tree)           345             10
+pin to the taps (H-tree)           350             10
 tap to a slice's sinks             225             60
 top's registers, either side       10              20
-total                              580             90
+total                              585             90
 =================================  ==============  =========
 
 The taps are aimed at 10 ps of spread at SS and at FF, half the
@@ -343,8 +343,8 @@ of each other, and the latest within 225 ps of its clock pin. The top's own
 registers hang on four taps of their own through trees balanced to the
 slices' mean arrival, and must lie within 10 ps of the slices' window on
 either side, so that all sinks of both levels lie within 10 + 60 + 2 x 10
-= 90 ps, and the latest within 345 + 225 + 10 = 580 ps of the pin, which
-leaves 20 ps of the 600. An SRAM's clock pin is a sink like any register's,
+= 90 ps, and the latest within 350 + 225 + 10 = 585 ps of the pin, which
+leaves 15 ps of the 600. An SRAM's clock pin is a sink like any register's,
 so each SRAM's clock buffer is hung at the level of the tree that brings
 it nearest the registers' mean.
 
