@@ -16,7 +16,7 @@ include tools/tools.mk
         cts-slice route-slice eco-slice finish-slice gds-slice views-slice \
         picture-slice signoff-slice abstract-slice check-slice synth-top floorplan-top pdn-top scan-top \
         place-top htree-top cts-top route-top eco-top finish-top gds-top picture-top flat-timing \
-        signoff-top views-top check-top check-floorplan-bad targets-slice targets-top targets-bad
+        flat-timing-flow flat-timing-bad signoff-top views-top check-top check-floorplan-bad targets-slice targets-top targets-bad
 
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SLICE_RTL ?= $(RTL)
@@ -284,25 +284,96 @@ doc/images/agu_top.png: $(TOP)/finish.odb flow/picture.tcl
 
 # Flat timing of both levels on extracted wires: the top's netlist with each
 # slice's netlist and parasitics by instance, each mode and corner in a
-# session of its own.  Each level's netlist and parasitics come from its
-# final database in one session, so that they match.
+# session of its own.  The release is judged on sign-off's own extraction
+# of each level, from the level's whole run, with the flow's figures
+# beside in brackets.  The flow's extraction is written with the netlist
+# from the final database, so that the two match, and stays the one that
+# the layout stages and the hand-off read.
 FLAT = $(TOP)/flat
 FLAT_RUNS = $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
+SIGNOFF_SLICE_PARASITICS ?= $(BUILD)/signoff/agu_slice/parasitics
+SIGNOFF_TOP_PARASITICS ?= $(BUILD)/signoff/agu_top/parasitics
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt)
 	@cat $^
+
+flat-timing-flow: $(foreach run,$(FLAT_RUNS),$(FLAT)/flow/$(run).txt)
+	@cat $^
+	@if grep -q "^FAIL" $^; then exit 1; fi
 
 $(FLAT)/agu_%.v: $(BUILD)/agu_%/final.odb scripts/extract_level.tcl
 	@mkdir -p $(@D)
 	@LEVEL_ODB=$< LEVEL_NETLIST=$@ LEVEL_SPEF=$(FLAT)/agu_$*.spef \
 	$(PNR) scripts/extract_level.tcl > $(FLAT)/agu_$*.log 2>&1 || { tail -20 $(FLAT)/agu_$*.log; exit 1; }
 
-$(FLAT)/%.txt: $(FLAT)/agu_top.v $(FLAT)/agu_slice.v scripts/flat_timing.tcl constraints/agu_top.sdc
-	@echo "flat timing $*"
-	@FLAT_MODE=$(firstword $(subst _, ,$*)) FLAT_CORNER=$(lastword $(subst _, ,$*)) FLAT_DIR=$(FLAT) \
-	TOP_NETLIST=$(FLAT)/agu_top.v TOP_SPEF=$(FLAT)/agu_top.spef \
-	SLICE_NETLIST=$(FLAT)/agu_slice.v SLICE_SPEF=$(FLAT)/agu_slice.spef \
-	LIBS="$(if $(filter slow,$(lastword $(subst _, ,$*))),$(SLOW_LIBS),$(FAST_LIBS))" \
-	$(STA_RUN) scripts/flat_timing.tcl > $(FLAT)/$*.log 2>&1 || { tail -30 $(FLAT)/$*.log; exit 1; }
+$(FLAT)/agu_%.spef: $(FLAT)/agu_%.v ;
+
+# Sign-off's parasitics come from the level's own sign-off run, which make
+# never starts for flat timing.
+$(BUILD)/signoff/%.spef:
+	@echo "flat timing: no parasitics at $@, which the level's sign-off run writes" >&2; exit 1
+
+flat_corner = $(if $(filter slow,$(1)),SS,FF)
+flat_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+FLAT_INPUTS = $(FLAT)/agu_top.v $(FLAT)/agu_slice.v scripts/flat_timing.tcl constraints/agu_top.sdc
+
+# Each sign-off SPEF is checked against the level's DEF through the run's
+# report, which names its inputs with their hashes.
+SIGNOFF_LAYOUTS = TOP_RUN_REPORT=$(SIGNOFF_TOP_PARASITICS)/../report.json TOP_DEF=$(TOP)/final.def \
+  SLICE_RUN_REPORT=$(SIGNOFF_SLICE_PARASITICS)/../report.json SLICE_DEF=$(SLICE)/final.def
+
+# One session: $(1) mode, $(2) corner, $(3) report folder, $(4) reading,
+# $(5) top SPEF, $(6) slice SPEF, $(7) 1 where the verdict fails the
+# session, $(8) the figures to print beside, $(9) settings for the session
+define flat_session
+$(3)/$(1)_$(2).txt: $(FLAT_INPUTS) $(5) $(6) $(8)
+	@mkdir -p $(3)
+	@echo "flat timing $(1)_$(2) on the $(4) parasitics"
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(3) FLAT_READING=$(4) FLAT_JUDGED=$(7) $(9) \
+	$(if $(8),FLAT_BESIDE=$(strip $(8:.txt=.tsv))) TOP_NETLIST=$(FLAT)/agu_top.v TOP_SPEF=$(strip $(5)) \
+	SLICE_NETLIST=$(FLAT)/agu_slice.v SLICE_SPEF=$(strip $(6)) LIBS="$(call flat_libs,$(2))" \
+	$(STA_RUN) scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1 \
+	  || { cat $(3)/$(1)_$(2).txt 2>/dev/null; tail -30 $(3)/$(1)_$(2).log; exit 1; }
+endef
+
+flat_mode = $(firstword $(subst _, ,$(1)))
+flat_run_corner = $(lastword $(subst _, ,$(1)))
+$(foreach run,$(FLAT_RUNS),$(eval $(call flat_session,$(call flat_mode,$(run)),$(call flat_run_corner,$(run)),$(FLAT)/flow,flow,\
+  $(FLAT)/agu_top.spef,$(FLAT)/agu_slice.spef,0,,)))
+$(foreach run,$(FLAT_RUNS),$(eval $(call flat_session,$(call flat_mode,$(run)),$(call flat_run_corner,$(run)),$(FLAT),sign-off,\
+  $(SIGNOFF_TOP_PARASITICS)/$(call flat_corner,$(call flat_run_corner,$(run))).spef,\
+  $(SIGNOFF_SLICE_PARASITICS)/$(call flat_corner,$(call flat_run_corner,$(run))).spef,1,$(FLAT)/flow/$(run).txt,$(SIGNOFF_LAYOUTS))))
+
+# Flat timing must fail on the top's SPEF cut after half of its nets, which
+# the timer reads without a warning, on an empty slice SPEF, on a missing
+# one, and on the slice's SPEF with a report of another layout (the top's).
+FLAT_BAD = $(BUILD)/flat_bad
+FLAT_BAD_SESSION = FLAT_MODE=func FLAT_CORNER=slow FLAT_DIR=$(FLAT_BAD) FLAT_READING=sign-off FLAT_JUDGED=1 \
+  TOP_NETLIST=$(FLAT)/agu_top.v SLICE_NETLIST=$(FLAT)/agu_slice.v LIBS="$(SLOW_LIBS)" TOP_DEF=$(TOP)/final.def \
+  SLICE_DEF=$(SLICE)/final.def TOP_RUN_REPORT=$(SIGNOFF_TOP_PARASITICS)/../report.json $(STA_RUN) scripts/flat_timing.tcl
+FLAT_SLICE_REPORT = SLICE_RUN_REPORT=$(SIGNOFF_SLICE_PARASITICS)/../report.json
+
+# One bad input: $(1) case, $(2) settings, $(3) the message it must give
+define flat_bad_case
+	@$(2) $(FLAT_BAD_SESSION) > $(FLAT_BAD)/$(1).log 2>&1; status=$$?; \
+	echo "$(1): exit $$status, $$(grep -o "flat timing: .*" $(FLAT_BAD)/$(1).log | head -1)"; \
+	test $$status -ne 0 && grep -q "flat timing: $(3)" $(FLAT_BAD)/$(1).log
+endef
+
+flat-timing-bad: $(FLAT_INPUTS) $(SIGNOFF_TOP_PARASITICS)/SS.spef $(SIGNOFF_SLICE_PARASITICS)/SS.spef
+	@mkdir -p $(FLAT_BAD)
+	@nets=$$(grep -c '^\*D_NET' $(SIGNOFF_TOP_PARASITICS)/SS.spef); \
+	awk -v half=$$((nets / 2)) '/^\*D_NET/ && ++count > half { exit } { print }' \
+	  $(SIGNOFF_TOP_PARASITICS)/SS.spef > $(FLAT_BAD)/agu_top_cut.spef
+	@: > $(FLAT_BAD)/agu_slice_empty.spef
+	$(call flat_bad_case,cut,TOP_SPEF=$(FLAT_BAD)/agu_top_cut.spef SLICE_SPEF=$(SIGNOFF_SLICE_PARASITICS)/SS.spef \
+	  $(FLAT_SLICE_REPORT),[0-9]* loaded nets without parasitics)
+	$(call flat_bad_case,empty,TOP_SPEF=$(SIGNOFF_TOP_PARASITICS)/SS.spef SLICE_SPEF=$(FLAT_BAD)/agu_slice_empty.spef \
+	  $(FLAT_SLICE_REPORT),empty parasitics at)
+	$(call flat_bad_case,missing,TOP_SPEF=$(SIGNOFF_TOP_PARASITICS)/SS.spef SLICE_SPEF=$(FLAT_BAD)/agu_slice_none.spef \
+	  $(FLAT_SLICE_REPORT),no parasitics at)
+	$(call flat_bad_case,stale,TOP_SPEF=$(SIGNOFF_TOP_PARASITICS)/SS.spef SLICE_SPEF=$(SIGNOFF_SLICE_PARASITICS)/SS.spef \
+	  SLICE_RUN_REPORT=$(SIGNOFF_TOP_PARASITICS)/../report.json,.* was extracted from another layout)
+	@echo "flat timing failed on the cut, empty, missing and stale SPEFs"
 
 # Sign-off of the top, after the slice's own whole run; one whole run at a
 # time on the machine
