@@ -10,10 +10,15 @@ model:
 
 # Every level to GDS, the sign-off command on each, then the project's own
 # checks.  The slice's whole run comes first: the top's levels check reads it.
-# Every check runs even when one before it fails, and make fails at the end.
+# Flat timing reads the parasitics that both whole runs write, so the checks
+# start only once the runs have ended, whatever -j says.  Every check runs
+# even when one before it fails, and make fails at the end.
 signoff:
-	$(MAKE) -k signoff-slice signoff-top flat-timing targets-slice targets-top targets-bad \
-	  check-top scan-sim xcheck
+	@status=0; \
+	$(MAKE) -k signoff-slice signoff-top || status=1; \
+	$(MAKE) -k flat-timing flat-timing-bad targets-slice targets-top targets-bad check-top scan-sim xcheck \
+	  || status=1; \
+	exit $$status
 
 # Hand-off views of both levels, in one folder with a manifest: GDS, routed
 # database, LEF, Liberty at SS, TT and FF, final netlist with its chains,
