@@ -55,3 +55,4 @@ top_21d,four M9 straps a column at the grid stage,route,,,,,,,latest tap 382.7 p
 top_21,two more M8 pairs over each slice row after routing,signoff,22.0,0.0,6.0,,0,5729.6,sign-off drop at SS 1.78 / 1.91% (2.67 / 2.64% before); routing and taps those of top run 19
 release_1_1,make signoff from a clean checkout with the lock compared (slice run 20; top run 21),signoff,22.0,0.0,6.0,,0,5729.6,SIGNOFF PASS at both levels and in both release runs; own checks pass
 top_23,H-tree wires drawn on M6/M7 at 0.16 um before routing (scratch on the release 1.1 clock-tree database),detailed route,,,,,37,,ordinary wires with dont_touch all routed again; as special wires all kept (37 violations from two drawn nets on one track)
+top_24,clock and flat timing on the flow's and on sign-off's extraction of both levels (release 1.1 layouts),flat timing,40.5,,4.1,,,,sign-off's SPEF: taps 20.4 ps apart at SS (1.5 on the flow's) and latest 401.6 ps derated; htree_root_clock's 157 um west run is one lumped 1869-ohm section
