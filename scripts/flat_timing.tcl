@@ -451,12 +451,12 @@ puts $report [format "     latest  %7.1f ps at %s" {*}$latest]
 puts $report [format "     earliest %6.1f ps at %s" {*}$earliest]
 
 # The taps' spread is held to 20 ps at both corners, and the latest tap to
-# 380 ps from the pin at SS.  The layout stages' tap report reads the taps
+# the H-tree's share of 350 ps from the pin at SS.  The layout stages' tap report reads the taps
 # with the OCV derates on, so these limits are judged on that reading here
 # too, with the tree's own delays beside.  A slice's tap is read at its root
 # clock buffer, a few microns of the slice's wire behind its pin.
 set tap_spread_limit 20.0
-set tap_insertion_limit 380.0
+set tap_insertion_limit 350.0
 set values [lmap item [dict values $tap_arrival] {lindex $item 0}]
 set derated_values [lmap item [dict values $derated_taps] {lindex $item 0}]
 set tap_spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$values]}]
