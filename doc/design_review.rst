@@ -235,3 +235,96 @@ the release figures, worked the drop budget through a proposed new share.
      - minor
      - The plan speaks of one M5 strap pitch.
      - design plan, Power
+
+Clock tree review
+-----------------
+
+For release 1.2 the H-tree's wires became the tree stage's own, and the
+plan's Clocking section was rewritten with the spans, buffers, wire rule
+and shares derived anew. One reviewer, with only the requirements and the
+plan, worked that section through while the first try of the held tree
+(top run 25a) ran. The plan and the flow took its findings before the
+later tries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The top's registers may lie 20 ps outside the slices' window on
+       either side. 20 ps early and 20 ps late on a 70 ps window make
+       110 ps of skew against 100.
+     - serious
+     - The top's registers must lie within 10 ps of the slices' window on
+       each side, so 10 + 60 + 2 x 10 = 90 ps at most.
+     - flat timing, clock skew over every sink of both levels at SS
+   * - 2
+     - The 20 ps said to be kept in hand on insertion is spent once the
+       top's registers lie 20 ps after the slices' latest sink.
+     - minor
+     - The shares count the top's 10 ps on the late side, and the H-tree's
+       share is 350 ps, set from the held tree: 350 + 225 + 10 = 585 ps
+       (design plan, Insertion and skew).
+     - flat timing, clock insertion at SS
+   * - 3
+     - The H-tree's margin against its share was 9 ps, not the 20 ps
+       written.
+     - minor
+     - The plan gives the held tree's figure, 339.2 ps on the finished top
+       against the share of 350 ps, which the tap report and flat timing
+       judge.
+     - top run 26 tap report; flat timing, latest tap
+   * - 4
+     - At most 160 um a span cuts the 481 um trunk into four spans of
+       120 um, at the edge of the 5% band; three of 160 um sit at the
+       optimum and save about 9 ps and a buffer.
+     - minor
+     - The script cuts each run into the fewest equal spans of at most
+       220 um: three for the trunk.
+     - top run 25 (tree stage: 326.4 ps against 346.2 ps with four spans)
+   * - 5
+     - On M7 the optimum lies at 173 um, so the first trunk span of 120 um
+       down the margin lay 6.7% over the least delay.
+     - minor
+     - With three spans the margin's span is 160 um, inside M7's band.
+     - top run 25
+   * - 6
+     - The span with the corner turns from M7 to M6, so not every held
+       net is straight on one layer.
+     - minor
+     - The plan says so.
+     - design plan, The tree's wires
+   * - 7
+     - No hold budget is written for the ring and strip ports between
+       slices that share only the root.
+     - minor
+     - The slice's constraints keep every input 26 ps inside the slice for
+       hold (0.10 x 258 ps of H-tree at FF, now 234 ps), and the plan now
+       says so. Flat timing times each ring link at SS and FF.
+     - flat timing, ring links at FF; slice sign-off hold
+   * - 8
+     - The slice's port budgets add 10% of about 500 ps of clock for the
+       derates, where the new shares allow up to 550 ps.
+     - minor
+     - None: the faster tree brings the top's mean arrival below that of
+       release 1.1, and both levels' sign-off judges the ports.
+     - sign-off of both levels, port budgets
+   * - 9
+     - The boundary between the H-tree's share and the slice's is not
+       defined, so the tap cell may count twice or not at all.
+     - minor
+     - Both shares meet at the slice's clock pin.
+     - design plan, Insertion and skew
+   * - 10
+     - The grid stage runs before the tree stage, so holding the tree
+       does not protect it from a change of the grid.
+     - minor
+     - The plan says that the grid can move the held tree only through
+       the tree stage's own route. The variant of top run 21 that moved
+       the tree by 18 ps was run again with the held tree.
+     - top run 26 (the M8 pairs drawn at the grid stage)

@@ -56,3 +56,8 @@ top_21,two more M8 pairs over each slice row after routing,signoff,22.0,0.0,6.0,
 release_1_1,make signoff from a clean checkout with the lock compared (slice run 20; top run 21),signoff,22.0,0.0,6.0,,0,5729.6,SIGNOFF PASS at both levels and in both release runs; own checks pass
 top_23,H-tree wires drawn on M6/M7 at 0.16 um before routing (scratch on the release 1.1 clock-tree database),detailed route,,,,,37,,ordinary wires with dont_touch all routed again; as special wires all kept (37 violations from two drawn nets on one track)
 top_24,clock and flat timing on the flow's and on sign-off's extraction of both levels (release 1.1 layouts),flat timing,40.5,,4.1,,,,sign-off's SPEF: taps 20.4 ps apart at SS (1.5 on the flow's) and latest 401.6 ps derated; htree_root_clock's 157 um west run is one lumped 1869-ohm section
+top_25a,H-tree routed alone at the tree stage and held by dont_touch,finish,-60.5,,3.3,,0,,taps after routing 404.7 ps latest and 26.6 ps apart: 30 fF of coupling from signals beside the held root net
+top_25b,held tree with wide keep-outs beside it and three trunk spans,route,,,,,0,,held nets routed again: 57 spacing and end-of-line faults between held wires and the keep-outs; taps 75.2 ps apart
+top_25c,held tree with least-width keep-out strips,finish,-33.0,,,,0,,detailed router moved held wires to make way (25 jogs on the root's net); taps 26.2 / 22.3 ps apart
+top_25d,held tree marked special around every global and detailed route,finish,-45.9,-48.2,2.5,,0,,held nets unchanged through routing and ECO; taps 339.7 ps latest and 3.6 / 2.7 ps apart
+top_26,as top_25d with the M8 pairs over the slice rows at the grid stage,finish,1.6,0.0,3.3,,0,,taps after routing within 0.3 ps of top_25d; 339.2 ps latest and 2.6 / 2.4 ps apart after the ECO
