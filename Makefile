@@ -272,16 +272,16 @@ $(TOP)/agu_top_%.lib: $(TOP)/views.sig
 
 $(TOP)/agu_top.lef: $(TOP)/agu_top_slow.lib
 
-# The top's picture shows the slices with their macros and the H-tree: the
-# power nets, the other signals and the cells would cover them, and the
-# layers below M6 carry only the tree's short ends.
+# The top's picture shows the slices' outlines with their macros, and the
+# H-tree's wires alone: the power nets, the other signals and the cells
+# would cover them.
 picture-top: doc/images/agu_top.png
 
 doc/images/agu_top.png: $(TOP)/finish.odb $(SLICE)/finish.odb flow/picture.tcl
 	@mkdir -p $(@D)
 	@QT_QPA_PLATFORM=offscreen DEF_FILE=$(TOP)/final.def IMAGE=$@ MACRO_LEF="$(MACRO_LEF) $(SLICE)/agu_slice.lef" \
-	INNER_DEF=$(SLICE)/final.def INNER_MASTER=agu_slice PICTURE_RESOLUTION=1.1 \
-	PICTURE_HIDDEN="Nets/Signal Nets/Power Nets/Ground Instances/StdCells Layers/M1 Layers/M2 Layers/M3 Layers/M4 Layers/M5 Layers/M8 Layers/M9" \
+	INNER_DEF=$(SLICE)/final.def INNER_MASTER=agu_slice INNER_OUTLINE_LAYER=M9 PICTURE_RESOLUTION=1.1 \
+	PICTURE_NETS="clk htree_*" PICTURE_HIDDEN="Nets/Power Nets/Ground Instances/StdCells/* Layers/M8" \
 	$(OPENROAD_RUN) flow/picture.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
 
 # Flat timing of both levels on extracted wires: the top's netlist with each
