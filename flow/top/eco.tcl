@@ -38,6 +38,30 @@ foreach inst [scan_enable_buffers] {
   }
 }
 puts "eco: $upsized buffers of the scan enable's tree made BUFx6f"
+
+# Port buffers of the restitched chains
+# The clock-tree stage restitches chains 8 and 9, and each then drives its
+# scan_out port from its last flop's own net, which may feed logic too:
+# the port's buffer went with the old net.  Each port gets a buffer of its
+# own again, which sign-off asks for.  They go in here, after the repairs,
+# so that the repairs see the same design as without them.
+set core [$block getCoreArea]
+foreach chain {8 9} {
+  set bterm [$block findBTerm "scan_out\[$chain\]"]
+  set net [$bterm getNet]
+  $bterm disconnect
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_R] scan_out_${chain}_buffer]
+  [$buffer findITerm A] connect $net
+  set port_net [odb::dbNet_create $block scan_out_${chain}_port]
+  $bterm connect $port_net
+  [$buffer findITerm Y] connect $port_net
+  set box [$bterm getBBox]
+  $buffer setLocation [expr {max([$box xMin], [$core xMin]) + [dbu 1.0]}] [$box yMin]
+  $buffer setPlacementStatus PLACED
+}
 detailed_placement
 check_placement -verbose
 global_route -end_incremental
