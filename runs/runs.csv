@@ -61,3 +61,5 @@ top_25b,held tree with wide keep-outs beside it and three trunk spans,route,,,,,
 top_25c,held tree with least-width keep-out strips,finish,-33.0,,,,0,,detailed router moved held wires to make way (25 jogs on the root's net); taps 26.2 / 22.3 ps apart
 top_25d,held tree marked special around every global and detailed route,finish,-45.9,-48.2,2.5,,0,,held nets unchanged through routing and ECO; taps 339.7 ps latest and 3.6 / 2.7 ps apart
 top_26,as top_25d with the M8 pairs over the slice rows at the grid stage,finish,1.6,0.0,3.3,,0,,taps after routing within 0.3 ps of top_25d; 339.2 ps latest and 2.6 / 2.4 ps apart after the ECO
+release_1_2a,make signoff from a clean checkout of 0b353f6 (slice run 20; top run 26),signoff,,,,,0,,slice SIGNOFF PASS (28; release run 30); top electrical FAIL: scan_out[8] meets logic with no port buffer; stopped before drc
+release_1_2b,make signoff from a clean checkout of e4cf171 (ECO port buffers on scan_out 8 and 9),signoff,34.3,0.0,10.3,,0,,slice SIGNOFF PASS (28); top: every finished check passed; drc not finished when the session stopped; flow flat insertion 541.6 ps

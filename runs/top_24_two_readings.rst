@@ -188,6 +188,16 @@ same way. Runs broken every few tens of microns, by a buffer or a jog,
 should bring sign-off's figure near the wire's, since the error of each
 lumped section grows with the square of its length; that was not tried.
 
+Most of the far node's capacitance is coupling. Of the west branch's
+capacitance in sign-off's SPEF, 8.1 fF of ground sits at its near node
+and 5.2 fF at its far node, with the whole 22.3 fF of coupling to the
+signal wires beside it at the far node as well, so the lumping costs most
+where a long run has neighbours. The held tree of top run 25 has two
+tracks kept free on each side, about 4 fF of coupling on that branch, and
+a scratch extraction of top run 26's DEF the same way (OpenROAD's
+extraction with the kit's cut resistances) reads that branch 4.1 ps
+slower than the flow's extraction does, against 25.8 ps here.
+
 No pending row
 --------------
 
