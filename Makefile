@@ -60,6 +60,11 @@ SIGNOFF_SDC_DIR = /opt/signoff
 # after a change that moves the recorded figures
 SIGNOFF_FLAGS ?=
 
+# Cores for each level's whole run.  The top's design-rule check is most of
+# its run and takes one core a window, so a release run gives it more.
+SIGNOFF_SLICE_JOBS ?= 4
+SIGNOFF_TOP_JOBS ?= 4
+
 export THREADS PLATFORM_DIR TECH_LEF MACRO_LEF DONT_USE PNR_HOOK_SDC PNR_HOOK_REPAIR PNR_HOOK_FINISH PNR_CTS_OPTIONS \
   PNR_HOOK_HTREE PNR_HOOK_TREE_EXTRACT
 export CELL_LEFS := $(CELL_LEFS)
@@ -175,7 +180,7 @@ doc/images/agu_slice.png: $(SLICE)/finish.odb flow/picture.tcl
 
 # Sign-off of the slice, one whole run at a time on the machine
 signoff-slice: $(SLICE)/synth.v $(SLICE)/finish.odb $(SLICE)/final.gds
-	signoff run signoff/agu_slice.toml -j 4 -D build=$(BUILD) --out $(BUILD)/signoff/agu_slice $(SIGNOFF_FLAGS)
+	signoff run signoff/agu_slice.toml -j $(SIGNOFF_SLICE_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/agu_slice $(SIGNOFF_FLAGS)
 
 check-slice: $(SLICE)/place.odb
 	@python3 scripts/check_floorplan.py --level slice --def $(SLICE)/place.def \
@@ -380,7 +385,7 @@ flat-timing-bad: $(FLAT_INPUTS) $(SIGNOFF_TOP_PARASITICS)/SS.spef $(SIGNOFF_SLIC
 # Sign-off of the top, after the slice's own whole run; one whole run at a
 # time on the machine
 signoff-top: $(TOP)/synth.v $(TOP)/finish.odb $(TOP)/final.gds
-	signoff run signoff/agu_top.toml -j 4 -D build=$(BUILD) --out $(BUILD)/signoff/agu_top $(SIGNOFF_FLAGS)
+	signoff run signoff/agu_top.toml -j $(SIGNOFF_TOP_JOBS) -D build=$(BUILD) --out $(BUILD)/signoff/agu_top $(SIGNOFF_FLAGS)
 
 # The top's chains are stitched again after its tree, so the check reads
 # the finished top.

@@ -9,13 +9,15 @@ model:
 	$(MAKE) -C model/murphi model
 
 # Every level to GDS, the sign-off command on each, then the project's own
-# checks.  The slice's whole run comes first: the top's levels check reads it.
-# Flat timing reads the parasitics that both whole runs write, so the checks
+# checks.  The slice's whole run ends before the top's begins, since the
+# top's levels check reads it; the top's layout is built meanwhile.  Flat
+# timing reads the parasitics that both whole runs write, so the checks
 # start only once the runs have ended, whatever -j says.  Every check runs
 # even when one before it fails, and make fails at the end.
 signoff:
 	@status=0; \
-	$(MAKE) -k signoff-slice signoff-top || status=1; \
+	$(MAKE) -k signoff-slice $(TOP)/synth.v $(TOP)/finish.odb $(TOP)/final.gds || status=1; \
+	$(MAKE) -k signoff-top || status=1; \
 	$(MAKE) -k flat-timing flat-timing-bad targets-slice targets-top targets-bad check-top scan-sim xcheck \
 	  || status=1; \
 	exit $$status
