@@ -16,7 +16,7 @@ include tools/tools.mk
         cts-slice route-slice eco-slice finish-slice gds-slice views-slice \
         picture-slice signoff-slice abstract-slice check-slice synth-top floorplan-top pdn-top scan-top \
         place-top htree-top cts-top route-top eco-top finish-top gds-top picture-top flat-timing \
-        flat-timing-flow flat-timing-bad signoff-top views-top check-top check-floorplan-bad targets-slice targets-top targets-bad
+        flat-timing-flow flat-timing-bad tree-sections signoff-top views-top check-top check-floorplan-bad targets-slice targets-top targets-bad
 
 RTL ?= $(sort $(wildcard rtl/*.sv))
 SLICE_RTL ?= $(RTL)
@@ -302,6 +302,7 @@ SIGNOFF_SLICE_PARASITICS ?= $(BUILD)/signoff/agu_slice/parasitics
 SIGNOFF_TOP_PARASITICS ?= $(BUILD)/signoff/agu_top/parasitics
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt)
 	@cat $^
+	@if grep -q "^FAIL" $^; then exit 1; fi
 
 flat-timing-flow: $(foreach run,$(FLAT_RUNS),$(FLAT)/flow/$(run).txt)
 	@cat $^
@@ -329,14 +330,15 @@ SIGNOFF_LAYOUTS = TOP_RUN_REPORT=$(SIGNOFF_TOP_PARASITICS)/../report.json TOP_DE
   SLICE_RUN_REPORT=$(SIGNOFF_SLICE_PARASITICS)/../report.json SLICE_DEF=$(SLICE)/final.def
 
 # One session: $(1) mode, $(2) corner, $(3) report folder, $(4) reading,
-# $(5) top SPEF, $(6) slice SPEF, $(7) 1 where the verdict fails the
-# session, $(8) the figures to print beside, $(9) settings for the session
+# $(5) top SPEF, $(6) slice SPEF, $(7) the figures to print beside, $(8)
+# settings for the session.  The report ends with its verdict, which the
+# targets above read.
 define flat_session
-$(3)/$(1)_$(2).txt: $(FLAT_INPUTS) $(5) $(6) $(8)
+$(3)/$(1)_$(2).txt: $(FLAT_INPUTS) $(5) $(6) $(7)
 	@mkdir -p $(3)
 	@echo "flat timing $(1)_$(2) on the $(4) parasitics"
-	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(3) FLAT_READING=$(4) FLAT_JUDGED=$(7) $(9) \
-	$(if $(8),FLAT_BESIDE=$(strip $(8:.txt=.tsv))) TOP_NETLIST=$(FLAT)/agu_top.v TOP_SPEF=$(strip $(5)) \
+	@FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_DIR=$(3) FLAT_READING=$(4) $(8) \
+	$(if $(7),FLAT_BESIDE=$(strip $(7:.txt=.tsv))) TOP_NETLIST=$(FLAT)/agu_top.v TOP_SPEF=$(strip $(5)) \
 	SLICE_NETLIST=$(FLAT)/agu_slice.v SLICE_SPEF=$(strip $(6)) LIBS="$(call flat_libs,$(2))" \
 	$(STA_RUN) scripts/flat_timing.tcl > $(3)/$(1)_$(2).log 2>&1 \
 	  || { cat $(3)/$(1)_$(2).txt 2>/dev/null; tail -30 $(3)/$(1)_$(2).log; exit 1; }
@@ -345,16 +347,16 @@ endef
 flat_mode = $(firstword $(subst _, ,$(1)))
 flat_run_corner = $(lastword $(subst _, ,$(1)))
 $(foreach run,$(FLAT_RUNS),$(eval $(call flat_session,$(call flat_mode,$(run)),$(call flat_run_corner,$(run)),$(FLAT)/flow,flow,\
-  $(FLAT)/agu_top.spef,$(FLAT)/agu_slice.spef,0,,)))
+  $(FLAT)/agu_top.spef,$(FLAT)/agu_slice.spef,,)))
 $(foreach run,$(FLAT_RUNS),$(eval $(call flat_session,$(call flat_mode,$(run)),$(call flat_run_corner,$(run)),$(FLAT),sign-off,\
   $(SIGNOFF_TOP_PARASITICS)/$(call flat_corner,$(call flat_run_corner,$(run))).spef,\
-  $(SIGNOFF_SLICE_PARASITICS)/$(call flat_corner,$(call flat_run_corner,$(run))).spef,1,$(FLAT)/flow/$(run).txt,$(SIGNOFF_LAYOUTS))))
+  $(SIGNOFF_SLICE_PARASITICS)/$(call flat_corner,$(call flat_run_corner,$(run))).spef,$(FLAT)/flow/$(run).txt,$(SIGNOFF_LAYOUTS))))
 
 # Flat timing must fail on the top's SPEF cut after half of its nets, which
 # the timer reads without a warning, on an empty slice SPEF, on a missing
 # one, and on the slice's SPEF with a report of another layout (the top's).
 FLAT_BAD = $(BUILD)/flat_bad
-FLAT_BAD_SESSION = FLAT_MODE=func FLAT_CORNER=slow FLAT_DIR=$(FLAT_BAD) FLAT_READING=sign-off FLAT_JUDGED=1 \
+FLAT_BAD_SESSION = FLAT_MODE=func FLAT_CORNER=slow FLAT_DIR=$(FLAT_BAD) FLAT_READING=sign-off \
   TOP_NETLIST=$(FLAT)/agu_top.v SLICE_NETLIST=$(FLAT)/agu_slice.v LIBS="$(SLOW_LIBS)" TOP_DEF=$(TOP)/final.def \
   SLICE_DEF=$(SLICE)/final.def TOP_RUN_REPORT=$(SIGNOFF_TOP_PARASITICS)/../report.json $(STA_RUN) scripts/flat_timing.tcl
 FLAT_SLICE_REPORT = SLICE_RUN_REPORT=$(SIGNOFF_SLICE_PARASITICS)/../report.json
@@ -381,6 +383,28 @@ flat-timing-bad: $(FLAT_INPUTS) $(SIGNOFF_TOP_PARASITICS)/SS.spef $(SIGNOFF_SLIC
 	$(call flat_bad_case,stale,TOP_SPEF=$(SIGNOFF_TOP_PARASITICS)/SS.spef SLICE_SPEF=$(SIGNOFF_SLICE_PARASITICS)/SS.spef \
 	  SLICE_RUN_REPORT=$(SIGNOFF_TOP_PARASITICS)/../report.json,.* was extracted from another layout)
 	@echo "flat timing failed on the cut, empty, missing and stale SPEFs"
+
+# The H-tree's taps on sign-off's extraction with the tree's held runs cut
+# into 4 um pieces, the slice on sign-off's own SPEF, and the flow's reading
+# beside.  Sign-off extracts each routed shape as one section, and the
+# held runs are single shapes up to 160 um long, so this reading stands in
+# for the latest tap while that holds.
+SECTIONS = $(FLAT)/sections
+tree-sections: $(SECTIONS)/func_slow.txt
+	@cat $<
+	@if grep -q "^FAIL" $<; then exit 1; fi
+
+$(SECTIONS)/cut.def: $(TOP)/finish.odb scripts/cut_tree_runs.py
+	@mkdir -p $(@D)
+	@python3 scripts/cut_tree_runs.py $(TOP)/final.def $@ --step 4
+
+$(SECTIONS)/agu_top.spef: $(SECTIONS)/cut.def scripts/extract_sections.tcl $(SLICE)/agu_slice.lef
+	@SECTIONS_DEF=$< SECTIONS_SPEF=$@ SLICE_LEF=$(SLICE)/agu_slice.lef \
+	$(OPENROAD_RUN) -threads 1 scripts/extract_sections.tcl > $(SECTIONS)/extract.log 2>&1 \
+	  || { tail -20 $(SECTIONS)/extract.log; exit 1; }
+
+$(eval $(call flat_session,func,slow,$(SECTIONS),cut-tree,$(SECTIONS)/agu_top.spef,\
+  $(SIGNOFF_SLICE_PARASITICS)/SS.spef,$(FLAT)/flow/func_slow.txt,SLICE_RUN_REPORT=$(SIGNOFF_SLICE_PARASITICS)/../report.json SLICE_DEF=$(SLICE)/final.def))
 
 # Sign-off of the top, after the slice's own whole run; one whole run at a
 # time on the machine

@@ -18,7 +18,7 @@ signoff:
 	@status=0; \
 	$(MAKE) -k signoff-slice $(TOP)/synth.v $(TOP)/finish.odb $(TOP)/final.gds || status=1; \
 	$(MAKE) -k signoff-top || status=1; \
-	$(MAKE) -k flat-timing flat-timing-bad targets-slice targets-top targets-bad check-top scan-sim xcheck \
+	$(MAKE) -k flat-timing flat-timing-bad tree-sections targets-slice targets-top targets-bad check-top scan-sim xcheck \
 	  || status=1; \
 	exit $$status
 
@@ -30,7 +30,7 @@ HANDOFF = $(BUILD)/handoff
 HANDOFF_SDC = $(foreach level,$(SLICE)/agu_slice $(TOP)/agu_top,$(level)_func.sdc $(level)_shift.sdc)
 
 handoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds $(TOP_HANDOFF_VIEWS) $(FLAT)/agu_slice.v $(FLAT)/agu_top.v \
-  $(HANDOFF_SDC) $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt)
+  $(HANDOFF_SDC) $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt) $(SECTIONS)/func_slow.txt
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp -p $(SLICE)/final.gds $(HANDOFF)/agu_slice.gds
 	cp -p $(SLICE)/final.odb $(HANDOFF)/agu_slice.odb
@@ -39,6 +39,7 @@ handoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds $(TOP_HANDOFF_VIEWS)
 	cp -p $(SLICE_VIEWS) $(TOP_HANDOFF_VIEWS) $(HANDOFF_SDC) $(HANDOFF)/
 	cp -p $(FLAT)/agu_slice.v $(FLAT)/agu_slice.spef $(FLAT)/agu_top.v $(FLAT)/agu_top.spef $(HANDOFF)/
 	cp -p $(FLAT)/*.txt $(FLAT)/*.rpt $(HANDOFF)/
+	cp -p $(SECTIONS)/func_slow.txt $(HANDOFF)/tree_sections_func_slow.txt
 	python3 scripts/manifest.py $(HANDOFF) --build $(BUILD) > $(HANDOFF)/MANIFEST.txt
 	@cat $(HANDOFF)/MANIFEST.txt
 

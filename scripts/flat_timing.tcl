@@ -7,7 +7,6 @@ set mode $::env(FLAT_MODE)
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_DIR)
 set reading $::env(FLAT_READING)
-set judged [expr {$::env(FLAT_JUDGED) eq "1"}]
 
 # Parasitics present, and of this layout
 # Sign-off's run folder keeps its SPEFs after the layout changes, and a
@@ -338,16 +337,14 @@ foreach delay {max min} {
     > $out/${mode}_${corner}_$delay.rpt
 }
 
-# The verdict closes the report.  Only the judged reading fails the
-# session on it, so that the other reading's figures are still written to
-# go beside; flat-timing-flow reads its verdicts from the reports.
+# The verdict closes the report, and make reads it there, so that a
+# failing report is still written for the hand-off and its figures can go
+# beside the other reading's.  Only an error ends the session with a
+# failure.
 proc finish {} {
   puts $::report "$::verdict  flat $::mode $::corner on the $::reading parasitics"
   close $::report
   close $::table
-  if {$::judged && $::verdict ne "PASS"} {
-    exit 1
-  }
   exit
 }
 
