@@ -8,9 +8,9 @@ and power in the design plan.
 Where the figures come from
 ---------------------------
 
-Every layout figure below is from the release 1.1 run of ``runs/``: slice
-run 20 and top run 21, built by the flow of release 1.1 and signed off
-whole in one ``make signoff`` run. Each table names its source, so that the
+Every layout figure below is from the release 1.2 run of ``runs/``: slice
+run 20 and top run 26 with the ECO's port buffers, built by the flow of
+release 1.2 and signed off whole in one ``make signoff`` run. Each table names its source, so that the
 figures can be replaced from the next run's files:
 
 - tap report: ``build/agu_top/finish_taps.txt``
@@ -23,7 +23,7 @@ figures can be replaced from the next run's files:
   by ``flow/top/pdn.tcl``
 
 Every delay of the port budgets is from ``constraints/agu_top.sdc`` and
-``constraints/agu_slice.sdc`` of release 1.1, which are those of release
+``constraints/agu_slice.sdc`` of release 1.2, which are those of release
 1.0.
 
 What the cluster must provide
@@ -57,28 +57,31 @@ mode ``shift``. ``cfg_clk`` enters on the west edge (M4, y = 172.572 um),
 at 5 ns in ``func`` and 10 ns in ``shift``, and clocks only the register
 port's 77 ``cfg_clk`` registers.
 
-What the cluster sees of ``clk`` behind the pin (release 1.1 run, top run 21):
+What the cluster sees of ``clk`` behind the pin (release 1.2 run), read on
+sign-off's SPEF of both levels unless the row says otherwise:
 
 =========================================  ============  ============  ==========================
 figure                                     SS            FF            source
 =========================================  ============  ============  ==========================
-pin to the 12 taps                         375.7-377.2   250.6-258.0   tap report (limit 380 SS)
-spread of the taps                         1.5           7.4           tap report (limit 20)
-mean arrival at the top's registers        563.7         373.8         sign-off (TT: 442.8)
+pin to the 12 taps, derated                349.3-354.8   242.7-247.5   flat timing
+pin to the 12 taps, derated, on the        336.6-339.1   231.3-233.6   tap report (limit 350 SS)
+flow's extraction
+spread of the taps, derated                5.5           4.8           flat timing (limit 20)
+mean arrival at the top's registers        525.5         347.4         sign-off (TT: 412.3)
 mean arrival at a slice's registers,       203.3         123.4         sign-off of the slice
 from the slice's clock pin                                             (TT: 151.9)
-insertion, pin to the latest sink          576.9         381.6         flat timing (limit 600 SS)
-skew over all sinks                        58.6          43.2          flat timing (limit 100 SS)
-insertion and skew with the 5% derates     605.7, 113.4  400.6, 79.2   flat timing
-mean arrival of ``cfg_clk`` at its         89.7          55.4          sign-off (TT: 67.5)
+insertion, pin to the latest sink          554.1         370.6         flat timing (limit 600 SS)
+skew over all sinks                        58.9          39.0          flat timing (limit 100 SS)
+insertion and skew with the 5% derates     581.8, 111.4  389.2, 74.1   flat timing
+mean arrival of ``cfg_clk`` at its         89.4          55.2          sign-off (TT: 67.3)
 registers
 =========================================  ============  ============  ==========================
 
 All in ps. The sinks are the clock pins of every register and SRAM of both
 levels, 66,217 of them; a clock gate's pin is inside the tree. The latest
-sink is a slice's register and the earliest a slice's SRAM, 58.6 ps apart
+sink is a slice's register and the earliest a slice's SRAM, 58.9 ps apart
 at SS. Every port budget counts from the mean arrival at the top's
-registers (563.7 ps at SS): the budgets assume that the cluster's
+registers (525.5 ps at SS): the budgets assume that the cluster's
 registers on the other side see the edge at that time. A cluster register
 clocked earlier than that gains setup time on the block's inputs and loses
 as much on its outputs, and the other way round for hold.
@@ -212,17 +215,17 @@ which the power grid's stage writes for the sign-off configuration.
 Over each row of slices the top has two more M8 pairs between each two of
 its M8 pairs (one pair every 8.3 um from the slices' south to their north
 edge), joined to the M7 straps below and the M9 straps above. They carry
-no pins. The finish stage adds them after routing.
+no pins. The grid stage draws them with the rest of the grid.
 
 Each rail carries the whole block's current. Sign-off puts the power at
-321.1 mW at SS (workload, ``func``), of which 315.6 mW are the eight slices
+320.7 mW at SS (workload, ``func``), of which 315.6 mW are the eight slices
 at the 39.45 mW of the slice's own run, 32.6 mW of each in its macros:
 
 =====  =========================  ======================
 rail   current at SS (0.63 V)     per bump
 =====  =========================  ======================
-VDD    510 mA in                  5.6 mA (91 bumps)
-VSS    510 mA out                 6.1 mA (84 bumps)
+VDD    509 mA in                  5.6 mA (91 bumps)
+VSS    509 mA out                 6.1 mA (84 bumps)
 =====  =========================  ======================
 
 The static drop may reach 3% of the supply on each rail at SS, with 0.3%
@@ -259,9 +262,9 @@ nearest that mean (``at_mean_arrival``), and the hand-off SDC names it as
 ``-reference_pin``. The registers are:
 
 - top, ``clk`` ports: the top's own ``clk`` registers (the slices, read
-  by their Liberty, are not among them), 563.7 ps after the pin at SS;
+  by their Liberty, are not among them), 525.5 ps after the pin at SS;
 - top, ``cfg_clk`` ports: the register port's ``cfg_clk`` registers,
-  89.7 ps at SS;
+  89.4 ps at SS;
 - slice: the slice's own registers, 203.3 ps after its clock pin at SS.
 
 Each input is driven by a ``BUFx4_ASAP7_75t_R`` (pin Y) of the kit, the
@@ -527,9 +530,10 @@ From the top's budgets to the slice's:
 - Every slice input has a minimum delay of -26 ps. The top times a port
   from one of its own registers near the mean, and the timer credits no
   common path between that register's clock and a slice's tap, so the 5%
-  OCV each way on the 258 ps of H-tree above the tap at FF costs a path
-  into a slice 0.10 x 258 = 26 ps of hold that the slice alone never sees.
-  The slice keeps that much itself. Its outputs keep 0: at the top each
+  OCV each way on the H-tree above the tap costs a path into a slice hold
+  that the slice alone never sees: 0.10 x 258 = 26 ps for release 1.1's
+  tree at FF, and 0.10 x 236 = 24 ps for the held tree on sign-off's SPEF.
+  The slice keeps 26 ps itself. Its outputs keep 0: at the top each
   passes a port buffer, with setup to spare for the top's own hold cells.
   The ``rst_n`` row's minimum is cut by its false hold path.
 
@@ -542,7 +546,7 @@ cells' 5%. These figures rest on it and are estimates:
 
 - SRAM timing at SS and FF: its clock-to-output and setup in every slice
   path through a macro, and its clock pin's load in the slice's tree.
-- Power: 321.1 mW for the block at SS, of which 39.45 mW a slice, 32.6 mW
+- Power: 320.7 mW for the block at SS, of which 39.45 mW a slice, 32.6 mW
   of that its four macros, and so the rail currents above.
 - Drop: the slice's 0.19% and the top's figures above, which take the
   slices' power from the same runs.

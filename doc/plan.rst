@@ -349,8 +349,11 @@ so each SRAM's clock buffer is hung at the level of the tree that brings
 it nearest the registers' mean.
 
 The held tree reads 339 ps from the pin to the latest tap at SS on the
-finished top (top run 26), 38 ps less than release 1.1's tree, which the
-router had detoured.
+finished top with the derates (top run 26), 38 ps less than release 1.1's
+tree, which the router had detoured. Sign-off's SPEF reads it 355 ps,
+because its extraction takes each held run, one shape of up to 160 um, as
+a single section. The same extraction of the same metal in 4 um pieces
+reads about 341 ps (top run 27).
 
 ``cfg_clk`` enters on the west edge and clocks only the register port's
 ``cfg_clk`` side (77 registers). The two clocks are asynchronous. The only

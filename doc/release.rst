@@ -1,3 +1,95 @@
+Release 1.2
+===========
+
+Release 1.2 of Silica-AGU is the commit tagged ``v1.2``. Its figures come
+from one ``make signoff`` run from a clean checkout of commit 2224ff8 with
+an empty build folder, next to the locked limits so that the lock check
+compared them, and from the release runs of the sign-off command on the
+same build (the release record in ``runs/``). The commits between 2224ff8
+and the tag add documents, run records, the recorded figures, the
+``tree-sections`` check and its pending row, and let flat timing write a
+failing report for the hand-off, with make reading the verdict from it.
+They change neither the design nor its layouts.
+
+What changed since 1.1
+----------------------
+
+- The H-tree's upper nets (the clock pin's net, the trunk, the root and
+  the two halves) are routed by the tree stage alone on M6 and M7 and held
+  through routing and the ECO, so that no later stage moves them. The
+  trunk takes three spans of 160 um instead of four of 120 um. The latest
+  tap comes 339.2 ps after the pin on the flow's extraction, against
+  377.3 ps in release 1.1 (top runs 25 and 26).
+- The top's two extra M8 pairs over each slice row are drawn at the grid
+  stage with the rest of the grid. The taps moved by 0.3 ps at most.
+- The ECO gives the two restitched top chains' ``scan_out`` ports a buffer
+  of their own.
+- Flat timing, the taps, insertion and skew of the release read
+  sign-off's own SPEF of both levels, with the flow's reading beside them.
+  A missing, empty, cut or stale SPEF fails the check.
+- The top's hold cells fell from 8.5% to 2.6% of its cell area, and its
+  power at SS from 321.1 to 320.7 mW.
+
+What is signed off
+------------------
+
+The slice gives SIGNOFF PASS with 28 checks, and 30 in its release run,
+whose faults check sees the floorplan check's and the targets script's bad
+inputs fail. Its layout is that of release 1.1, byte for byte: setup is
+met by 28.3 ps at SS and hold by 11.4 ps at FF, and it draws 39.45 mW at
+SS and drops 0.19% on each rail against its 0.3%.
+
+The top gives SIGNOFF PASS with 29 checks, the design-rule check, LVS and
+the levels check among them, and 31 in its release run, whose faults check
+sees the targets script and the scan trace and shift fail on their bad
+inputs. Setup is met by 34.3 ps at SS and hold by 10.3 ps at FF in both
+modes. The block draws 320.7 mW at SS, and the top drops 1.78% on VDD and
+1.91% on VSS against its 2.7%, so the stacked drop is 1.97% and 2.10%
+against 3%.
+
+The project's own checks read sign-off's SPEF of both levels and pass on
+both levels but for one line. Flat timing passes in both modes at SS and
+FF (setup +56.7 ps, hold +10.8 ps, every ring link at least +301.1 ps of
+setup at SS and +103.0 ps of hold at FF, insertion 554.1 ps against 600,
+skew 58.9 ps against 100, taps 5.5 ps apart at SS and 4.8 ps at FF). The
+scan shift through every chain, the four-state simulation, the targets
+scripts (hold cells 5.7% and 2.6%, no SLVT, slice utilization 53.7%), the
+floorplan check and the tap report pass too.
+
+Open items
+----------
+
+=========================  ======================  ==========================================
+item                       figure                  cause
+=========================  ======================  ==========================================
+latest tap at SS, flat     354.8 ps derated        sign-off's extraction gives each routed
+timing on sign-off's SPEF  (337.9 without),        shape one RC section, and each held run of
+                           against the plan's 350  the tree is one shape of up to 160 um; the
+                                                   same extraction on the same metal in 4 um
+                                                   pieces reads 324.7 ps (top run 27)
+=========================  ======================  ==========================================
+
+The row in ``signoff/pending`` starts with 'tool:', and ``make
+tree-sections`` stands in for the line. The row is not a limit of the
+specification: it is the design plan's share of the 600 ps insertion
+for the tree above the slices. Five of the slice's drawn mutants survive,
+inside the check's bars, as in release 1.1 (slice run 21).
+
+Estimates
+---------
+
+As before, every figure that rests on the SRAM's typical-only Liberty is
+an estimate: SRAM timing at SS and FF, the power (each slice's 39.45 mW at
+SS, 32.6 mW of it in its macros, and the block's 320.7 mW), and the static
+drop at both levels, which takes that power.
+
+Hand-off
+--------
+
+``make handoff`` builds the hand-off folder from the release run's build,
+as in release 1.0. Against release 1.1 the top's layout changed (the held
+tree, the grid pairs, the port buffers); the slice's did not.
+
 Release 1.1
 ===========
 

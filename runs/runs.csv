@@ -63,3 +63,5 @@ top_25d,held tree marked special around every global and detailed route,finish,-
 top_26,as top_25d with the M8 pairs over the slice rows at the grid stage,finish,1.6,0.0,3.3,,0,,taps after routing within 0.3 ps of top_25d; 339.2 ps latest and 2.6 / 2.4 ps apart after the ECO
 release_1_2a,make signoff from a clean checkout of 0b353f6 (slice run 20; top run 26),signoff,,,,,0,,slice SIGNOFF PASS (28; release run 30); top electrical FAIL: scan_out[8] meets logic with no port buffer; stopped before drc
 release_1_2b,make signoff from a clean checkout of e4cf171 (ECO port buffers on scan_out 8 and 9),signoff,34.3,0.0,10.3,,0,,slice SIGNOFF PASS (28); top: every finished check passed; drc not finished when the session stopped; flow flat insertion 541.6 ps
+release_1_2c,make signoff from a clean checkout of 2224ff8 (slice run 20; top run 26 with ECO port buffers),signoff,34.3,0.0,10.3,,0,5186,slice SIGNOFF PASS (28; release 30); top SIGNOFF PASS (29; release 31); own checks pass but flat func SS latest tap 354.8 ps derated against 350 on sign-off's SPEF
+top_27,release 1.2 tree read on sign-off's extraction of the DEF as is and with held runs in 16 / 4 / 1 um pieces,analysis,,,,,,,latest tap 337.9 / 325.6 / 324.7 / 329.0 ps without derates; flow 323.0; one RC section per routed shape

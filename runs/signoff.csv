@@ -22,16 +22,16 @@ agu_top,bench_misaligned_sectors_per_kcycle,1000
 agu_top,bench_request_window_cycles,64
 agu_top,bench_sectors_per_kcycle,1000
 agu_top,bench_two_macro_sectors_per_kcycle,928
-agu_top,cell_area_um2,5729.62
+agu_top,cell_area_um2,5186.31
 agu_top,core_area_um2,213401
 agu_top,die_area_um2,215355
 agu_top,excepted_endpoints,1080
 agu_top,exceptions,11
-agu_top,hold_slack_ns,0.006016
+agu_top,hold_slack_ns,0.010307
 agu_top,max_delays_ns,37.727
 agu_top,period_ns,0.909
-agu_top,power_mw,321.12
-agu_top,setup_slack_ns,0.021973
+agu_top,power_mw,320.652
+agu_top,setup_slack_ns,0.034294
 agu_top,synth_cells,16813
 agu_top,timed_endpoints,45968
-agu_top,wire_length_um,331155
+agu_top,wire_length_um,325539
