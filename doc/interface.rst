@@ -192,7 +192,9 @@ addr    name        access   fields
 4       COMMIT      W        2:0 descriptor index; reads as 0
 5       STATUS      R, W1C   7:0 slice_error; 8 request_error; 9 commit_error;
                              23:16 committed (read only)
-6 - 15  reserved    R        read as 0, writes ignored
+6       ERROR_INFO  R        18:0 the first rejected request's ``req_data[18:0]``;
+                             21:19 cause; writes ignored (release 1.3)
+7 - 15  reserved    R        read as 0, writes ignored
 ======  ==========  =======  ====================================================
 
 Registers 0 to 3 are one staging descriptor, and bits outside the listed
@@ -224,6 +226,76 @@ set, or a ring record whose line address does not match the line it belongs to.
 ``request_error`` is set by a rejected request. The error bits are cleared by
 writing 1 to them, and by a core reset. ``committed[d]`` is 1 while descriptor
 ``d`` holds a committed surface.
+
+First rejected request
+~~~~~~~~~~~~~~~~~~~~~~
+
+ERROR_INFO (address 6) tells software which request set
+``STATUS.request_error`` and why, so that a driver need not replay its queue
+to find it. It was added in release 1.3. In release 1.2 address 6 is
+reserved and reads as 0.
+
+=======  =======  ==============================================================
+bits     field    meaning
+=======  =======  ==============================================================
+18:0     request  ``req_data[18:0]`` of the rejected request: desc, level, layer
+                  and kind, exactly as the request carried them
+21:19    cause    1 descriptor not committed, 2 ``level >= levels``,
+                  3 ``layer >= layers``, 4 a copy not wholly inside the level,
+                  5 a footprint wholly outside the level; 0 while nothing is held
+31:22             read as 0
+=======  =======  ==============================================================
+
+The causes are the rejection rules under Requests. Where several hold, the
+lowest code is given, because the level and layer checks of a descriptor that
+is not committed compare against a table that means nothing. For example, a
+copy that names an uncommitted descriptor, level 9 of a 4-level surface and
+layer 0 of 1 reads cause 1. A footprint that lies only partly outside the
+level is clipped and is not rejected, so it is never captured.
+
+A request's checks are registered at the second ``clk`` edge after the edge
+of its transfer. A rejected request sets ``request_error`` at the third, and
+is captured into ERROR_INFO at that same edge if ``request_error`` was clear
+before it or is cleared at it. The register then holds the request, whatever
+later requests are rejected, until software clears ``request_error``. Writing 1 to
+``STATUS[8]`` clears the bit and ERROR_INFO together, at the edge at which
+the core performs the write. Writing 0 there leaves both. ERROR_INFO
+therefore reads as 0 exactly while ``request_error`` is clear, and a non-zero
+cause always comes with the request bits of the same request.
+
+These cases meet on the register:
+
+- A rejection captured at the edge of the clearing write wins over the
+  clear. ``request_error`` stays set, as it did in release 1.2, and
+  ERROR_INFO holds the new request. A rejection captured one edge earlier is
+  taken, if nothing was held, and then cleared with the bit.
+- Of rejections in consecutive cycles, only the first is held. The others
+  leave ``request_error`` set and change nothing. If the first of them meets
+  the clearing write, it is held and the next one is not.
+- A read of ERROR_INFO returns the register as it stood at the edge at which
+  the core performs the read. A capture at that edge is not in the read and
+  is seen by the next one. A read that overlaps a rejection therefore returns
+  either the old contents (0, if nothing was held) or the whole new record,
+  never a mix of two requests. Which of the two it returns is free, since the
+  host does not see the ``clk`` cycle of its access.
+- A commit leaves ERROR_INFO as it is, also when the held request named the
+  descriptor being committed. A request rejected as uncommitted and then
+  committed still reads cause 1.
+- A core reset clears ERROR_INFO with the status bits. A rejection whose
+  capture edge comes after ``rst_n`` falls is lost with the rest of the
+  traffic. After the reset the register reads 0 until a request is
+  rejected, and a request taken in the first cycle after the reset ends is
+  rejected as uncommitted, so ERROR_INFO then holds it with cause 1. A read
+  requested in the first ``cfg_clk`` cycle after the reset ends is performed
+  after the core's 16-cycle wait and returns the register as it stands then.
+- A ``cfg_clk`` reset alone leaves ERROR_INFO as it is. A read requested in
+  the first cycle after that reset ends returns the held record.
+- Writes to address 6 are ignored and return 0, as for any write.
+
+ERROR_INFO's flops, and the router's copies of a request's bits 18:0 and
+its separate checks, are scan flops in the top's ``clk`` chains. A shift
+replaces their contents, as it does every register's, so a core reset must
+follow a shift before the unit is used. It clears them.
 
 
 Memory reads and returns
@@ -323,6 +395,14 @@ request naming the same index
 two register accesses                           performed one after the other, in order
 a core reset and a register access              as stated under Core reset
 a cfg reset and an access in the core           the access completes in the core, without reg_ack
+a rejection and the write that clears           the rejection wins: request_error stays set and
+request_error, same edge                        ERROR_INFO holds the new request
+rejections in consecutive cycles                the first is held in ERROR_INFO, the others only keep
+                                                request_error set
+a rejection and a read of ERROR_INFO            the read returns the register as it stood before the
+                                                capture edge or the whole new record; which is free
+a commit and a held ERROR_INFO                  the record stays, also for a request that named the
+                                                committed descriptor
 ==============================================  ========================================================
 
 The order of reads on one slice's read port is free. The sector output order

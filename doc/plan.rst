@@ -464,3 +464,118 @@ stage added them after routing, because made at the grid stage they moved
 the routed tree and its latest tap came 18 ps later. The tree is now held,
 and with the pairs at the grid stage its taps after routing read within
 0.3 ps of those with the pairs left out (top run 26).
+
+
+ECO 1: the first rejected request
+---------------------------------
+
+``STATUS.request_error`` says that a request was rejected, but not which
+one or why. Release 1.3 adds ERROR_INFO (address 6), which holds the first
+rejected request's bits 18:0 and its cause (Interface specification, First
+rejected request). It is made as a late change to a signed-off block is
+made: a scripted ECO on the routed top of release 1.2, whose RTL and
+scripts stay frozen, so that make still rebuilds release 1.2 exactly. The
+slices, their views and their sign-off are release 1.2's.
+
+The change
+~~~~~~~~~~
+
+Two units change, both at the west end of the spine:
+
+- The router splits its stage-1 check register ``s1_descriptor_ok`` into
+  three (committed, level, layer), carries the request's descriptor and
+  level into stage 1, and in stage 2 registers the five reject terms
+  (not committed, level, layer, copy not inside, footprint outside) in
+  place of ``s2_reject``, together with the request's bits 18:0.
+  ``s2_reject`` becomes the OR of the five term registers. That is 34 new
+  flops and two removed.
+- The register port's core side holds ERROR_INFO (22 flops), encodes the
+  cause from the terms, captures on a rejection while ``request_error`` is
+  clear or being cleared, clears it with ``request_error`` and adds it to
+  the read multiplexer.
+
+We register the terms, rather than add term registers beside
+``s2_reject``, because the ECO copies each changed register's fan-in cone
+from the patched netlist, and gate names do not match between two
+netlists. Beside ``s2_reject`` the copied cones would be a second set of
+the reject comparators on the stage-1 nets, which feed the router's
+tightest paths. With the terms registered, the old ``s2_reject`` cone is
+left without loads and is swept. The ECO script also reuses any net of the
+start database that computes the same function of the same registers and
+ports as a net of the copied cone, so that logic which stays alive in the
+start, such as the end-of-rectangle compares that also drive the clipping,
+is taken and not copied. Which nets it reuses is decided on random
+simulation of both netlists, and sign-off's equivalence check then proves
+the result against the patched RTL.
+
+The OR after the term registers adds a gate or two to the paths from
+``s2_reject`` into the queue pointers and ``req_ready_q``. The ECO's record
+gives the router's stage-1 and stage-2 paths before and after at SS and FF
+on sign-off's parasitics.
+
+Frozen and changed
+~~~~~~~~~~~~~~~~~~
+
+The ECO keeps the ports, pin shapes and pin order, the outline, the place
+of every start cell but those swept, resized or replaced as fillers, the
+clock tree but for the flops added or removed and at most one new leaf
+buffer, and the wires and vias on M6 to M9. The held H-tree nets must come
+out equal in the DEF, and the tap report within 0.1 ps of release 1.2's on
+the same extraction.
+
+The new flops are scan flops. Each joins the clock leaf of its own unit
+that lies nearest to it (the router's on the router's leaves of the
+top tree of column 1, the core side's on those of column 0), and is
+stitched into the ``clk`` chain of that leaf, next to a flop of the same
+leaf, so that the link needs no hold cell. A leaf that would pass the
+clock slew limit or move its arrival by more than 2 ps gets one new leaf
+buffer from its parent net for the new flops instead.
+
+The round
+~~~~~~~~~
+
+The ECO stage follows the round of the sign-off command's closing notes:
+
+1. Synthesize the patched RTL with the release's synthesis script.
+2. Read the routed start database and sign-off's parasitics of it at SS
+   and FF, so that the repairs see sign-off's timing.
+3. Remove the fillers and start incremental global routing.
+4. Copy the changed registers' fan-in cones, remove the two old registers,
+   sweep the gates left without loads, clock and stitch the new flops, and
+   repair the changed nets' slew, setup and hold.
+5. Place the new and resized cells by detailed placement, with every start
+   cell locked.
+6. Destroy the wires of every net whose pins changed or moved, end
+   incremental global routing, and route in detail with the held tree nets
+   special, as in the routing stages, on M1 to M5 where the nets fit.
+7. Repair antennas and route again until clean.
+8. Fill, connect the supplies, and write the DEF, GDS and views.
+
+A second round takes what the first round's repair leaves on the routed
+wires.
+
+Targets of the ECO
+~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration, ``agu_top_eco1``, takes the top's limits
+unchanged and adds bounds on the frozen figures, set from the patch's
+netlist before the run. With F new flops, G gates copied and S gates swept
+(both counted by the ECO script on the patch before any layout), the
+bounds allow the copied cells and a quarter again for the repairs of the
+new nets:
+
+- cells added at most 1.25 (F + G) + 1, the one being a leaf buffer
+- cells removed at most S + 2, the two old registers
+- cells resized at most 0.25 (F + G)
+- cells moved 0
+- nets rerouted at most 3 (F + G), since each new cell has about three
+  nets, and the nets of the swept cells' neighbours are rerouted too
+
+The fillers, which the ECO removes and places again, are listed apart
+from these bounds in the frozen check's exceptions.
+
+Its bench, coverage and mutants run on the patched copy of the RTL and
+bench, equivalence compares the ECO's layout with the patched RTL, and the
+project's own checks (scan shift through every chain, the four-state
+check, flat timing with the taps, the targets and the floorplan check) run
+on the ECO's top as on the release's.
