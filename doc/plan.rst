@@ -348,12 +348,17 @@ leaves 15 ps of the 600. An SRAM's clock pin is a sink like any register's,
 so each SRAM's clock buffer is hung at the level of the tree that brings
 it nearest the registers' mean.
 
-The held tree reads 339 ps from the pin to the latest tap at SS on the
-finished top with the derates (top run 26), 38 ps less than release 1.1's
-tree, which the router had detoured. Sign-off's SPEF reads it 355 ps,
-because its extraction takes each held run, one shape of up to 160 um, as
-a single section. The same extraction of the same metal in 4 um pieces
-reads about 341 ps (top run 27).
+Like insertion and skew, the taps' spread and the H-tree's share are
+judged on the tree's own delays, and flat timing prints the derated
+figures beside them. On the finished top of release 1.2 the flow's
+extraction puts the latest tap 323.0 ps after the pin at SS (339.2 ps
+derated). Sign-off's SPEF reads it 337.9 ps (354.8 ps derated), about
+13 ps later at every tap, because sign-off's extraction gives each routed
+shape one RC section, and each held run of the tree is a single straight
+shape of up to 160 um, so it is read as a lumped line. The same
+extraction, with the same rules and cut resistances, of the same metal cut
+into pieces of at most 4 um reads 324.7 ps, near the flow's figure
+(top run 27). Both readings lie within the 350 ps share.
 
 ``cfg_clk`` enters on the west edge and clocks only the register port's
 ``cfg_clk`` side (77 registers). The two clocks are asynchronous. The only

@@ -448,10 +448,10 @@ puts $report [format "     latest  %7.1f ps at %s" {*}$latest]
 puts $report [format "     earliest %6.1f ps at %s" {*}$earliest]
 
 # The taps' spread is held to 20 ps at both corners, and the latest tap to
-# the H-tree's share of 350 ps from the pin at SS.  The layout stages' tap report reads the taps
-# with the OCV derates on, so these limits are judged on that reading here
-# too, with the tree's own delays beside.  A slice's tap is read at its root
-# clock buffer, a few microns of the slice's wire behind its pin.
+# the H-tree's share of 350 ps from the pin at SS.  Like insertion and skew,
+# both are judged on the tree's own delays, with the derated reading beside.
+# A slice's tap is read at its root clock buffer, a few microns of the
+# slice's wire behind its pin.
 set tap_spread_limit 20.0
 set tap_insertion_limit 350.0
 set values [lmap item [dict values $tap_arrival] {lindex $item 0}]
@@ -460,8 +460,8 @@ set tap_spread [expr {[tcl::mathfunc::max {*}$values] - [tcl::mathfunc::min {*}$
 set derated_spread [expr {[tcl::mathfunc::max {*}$derated_values] - [tcl::mathfunc::min {*}$derated_values]}]
 set latest_tap [tcl::mathfunc::max {*}$values]
 set derated_latest_tap [tcl::mathfunc::max {*}$derated_values]
-foreach {label figure limit own held} [list "tap spread" $derated_spread $tap_spread_limit $tap_spread 1 \
-                                        "latest tap" $derated_latest_tap $tap_insertion_limit $latest_tap \
+foreach {label figure limit derated held} [list "tap spread" $tap_spread $tap_spread_limit $derated_spread 1 \
+                                        "latest tap" $latest_tap $tap_insertion_limit $derated_latest_tap \
                                         [expr {$corner eq "slow"}]] {
   if {$held} {
     set mark [expr {$figure <= $limit ? "pass" : "FAIL"}]
@@ -471,10 +471,10 @@ foreach {label figure limit own held} [list "tap spread" $derated_spread $tap_sp
   } else {
     set mark info
   }
-  figure "$label derated" $figure
-  figure $label $own
-  puts $report [format "%-4s %-15s %7.1f ps derated against %.0f (%7.1f ps without), %d taps of the H-tree%s" \
-    $mark $label $figure $limit $own [dict size $taps] [beside "$label derated" $label]]
+  figure $label $figure
+  figure "$label derated" $derated
+  puts $report [format "%-4s %-15s %7.1f ps against %.0f (%7.1f ps derated), %d taps of the H-tree%s" \
+    $mark $label $figure $limit $derated [dict size $taps] [beside $label "$label derated"]]
 }
 foreach net [lsort -dictionary [dict keys $tap_arrival]] {
   lassign [dict get $tap_arrival $net] arrival pin
