@@ -269,15 +269,23 @@ These cases meet on the register:
   clear. ``request_error`` stays set, as it did in release 1.2, and
   ERROR_INFO holds the new request. A rejection captured one edge earlier is
   taken, if nothing was held, and then cleared with the bit.
-- Of rejections in consecutive cycles, only the first is held. The others
-  leave ``request_error`` set and change nothing. If the first of them meets
-  the clearing write, it is held and the next one is not.
+- Of rejections in consecutive cycles, the first one after
+  ``request_error`` was last clear is held. The others leave
+  ``request_error`` set and change nothing, except that a rejection
+  captured at the edge of a clearing write replaces the record, as above.
 - A read of ERROR_INFO returns the register as it stood at the edge at which
   the core performs the read. A capture at that edge is not in the read and
   is seen by the next one. A read that overlaps a rejection therefore returns
   either the old contents (0, if nothing was held) or the whole new record,
   never a mix of two requests. Which of the two it returns is free, since the
   host does not see the ``clk`` cycle of its access.
+- Seen from the host, the core performs an access at one ``clk`` edge
+  after the ``cfg_clk`` edge at which the port takes ``reg_req`` and before
+  the ``cfg_clk`` edge that raises ``reg_ack``. A rejection captured before
+  that window of a clearing write is cleared with the bit, and one captured
+  after it is held. One captured inside the window leaves either both clear
+  or ``request_error`` set with ERROR_INFO holding that request, never the
+  bit without its record, and which of the two is free.
 - A commit leaves ERROR_INFO as it is, also when the held request named the
   descriptor being committed. A request rejected as uncommitted and then
   committed still reads cause 1.
@@ -288,14 +296,21 @@ These cases meet on the register:
   rejected as uncommitted, so ERROR_INFO then holds it with cause 1. A read
   requested in the first ``cfg_clk`` cycle after the reset ends is performed
   after the core's 16-cycle wait and returns the register as it stands then.
+  An access that the core had taken but not finished when the reset
+  asserted is performed again after that wait, so a clearing write
+  interrupted so clears what was captured in the meantime.
 - A ``cfg_clk`` reset alone leaves ERROR_INFO as it is. A read requested in
-  the first cycle after that reset ends returns the held record.
+  the first cycle after that reset ends returns the held record, unless the
+  core had taken a clearing write before the reset. The core finishes that
+  write, without ``reg_ack``, and the read then returns 0.
 - Writes to address 6 are ignored and return 0, as for any write.
 
 ERROR_INFO's flops, and the router's copies of a request's bits 18:0 and
 its separate checks, are scan flops in the top's ``clk`` chains. A shift
 replaces their contents, as it does every register's, so a core reset must
-follow a shift before the unit is used. It clears them.
+follow a shift before the unit is used. The reset clears ERROR_INFO. The
+router's copies keep no reset, because they are read only while their
+stage's valid bit, which the reset clears, is set.
 
 
 Memory reads and returns

@@ -489,11 +489,13 @@ Two units change, both at the west end of the spine:
 
 - The router splits its stage-1 check register ``s1_descriptor_ok`` into
   three (committed, level, layer), carries the request's descriptor and
-  level into stage 1, and in stage 2 registers the five reject terms
+  level into stage 1, where its layer and kind already are, and in stage 2
+  registers the five reject terms
   (not committed, level, layer, copy not inside, footprint outside) in
   place of ``s2_reject``, together with the request's bits 18:0.
   ``s2_reject`` becomes the OR of the five term registers. That is 34 new
-  flops and two removed.
+  flops and two removed. Like the other data registers of the stages, they
+  have no reset, since ``s2_valid`` qualifies them.
 - The register port's core side holds ERROR_INFO (22 flops), encodes the
   cause from the terms, captures on a rejection while ``request_error`` is
   clear or being cleared, clears it with ``request_error`` and adds it to
@@ -522,59 +524,74 @@ Frozen and changed
 ~~~~~~~~~~~~~~~~~~
 
 The ECO keeps the ports, pin shapes and pin order, the outline, the place
-of every start cell but those swept, resized or replaced as fillers, the
-clock tree but for the flops added or removed and at most one new leaf
-buffer, and the wires and vias on M6 to M9. The held H-tree nets must come
-out equal in the DEF, and the tap report within 0.1 ps of release 1.2's on
-the same extraction.
+of every start cell but those swept or replaced as fillers, the clock tree
+but for the flops added or removed and at most one new leaf buffer in each
+unit's tree, and the wires and vias on M6 to M9. The held H-tree nets must
+come out equal in the DEF, and the tap report within 0.1 ps of release
+1.2's on the same extraction. The taps keep their sizes: the ECO does not
+balance them again.
 
-The new flops are scan flops. Each joins the clock leaf of its own unit
-that lies nearest to it (the router's on the router's leaves of the
-top tree of column 1, the core side's on those of column 0), and is
-stitched into the ``clk`` chain of that leaf, next to a flop of the same
-leaf, so that the link needs no hold cell. A leaf that would pass the
-clock slew limit or move its arrival by more than 2 ps gets one new leaf
-buffer from its parent net for the new flops instead.
+The new flops are scan flops. Each joins the clock leaf of its own unit on
+the top's trees (the router's on the tree of column 1, the core side's on
+that of column 0) whose flop lies nearest to it, at most four new flops on
+a leaf, and is stitched into that flop's ``clk`` chain right after it, with
+its scan enable, so that both hops share the leaf and need no hold cell.
+The core side has 7 leaves of 2 to 18 flops, and the router 34 of 3 to 26,
+so four more on a leaf moves its load by at most a fifth. A leaf that
+would still pass the clock slew limit, or move its arrival by more than
+2 ps, at SS on the flow's extraction, gets one new leaf buffer from its
+parent net for the new flops.
 
 The round
 ~~~~~~~~~
 
-The ECO stage follows the round of the sign-off command's closing notes:
+The ECO follows the round of the sign-off command's closing notes, in two
+stages with a proof between them:
 
 1. Synthesize the patched RTL with the release's synthesis script.
 2. Read the routed start database and sign-off's parasitics of it at SS
    and FF, so that the repairs see sign-off's timing.
-3. Remove the fillers and start incremental global routing.
-4. Copy the changed registers' fan-in cones, remove the two old registers,
-   sweep the gates left without loads, clock and stitch the new flops, and
-   repair the changed nets' slew, setup and hold.
-5. Place the new and resized cells by detailed placement, with every start
-   cell locked.
-6. Destroy the wires of every net whose pins changed or moved, end
-   incremental global routing, and route in detail with the held tree nets
-   special, as in the routing stages, on M1 to M5 where the nets fit.
-7. Repair antennas and route again until clean.
-8. Fill, connect the supplies, and write the DEF, GDS and views.
+3. Remove the fillers.
+4. Copy the changed registers' fan-in cones, taking the start's nets where
+   they compute the same function, remove the two old registers, and sweep
+   the gates left without loads.
+5. Put each new cell at the mean place of the cells that it shares nets
+   with, clock and stitch the new flops, and legalize with every start cell
+   locked.
+6. Estimate the new nets' wires from placement, keep sign-off's parasitics
+   on the rest, and repair slew, setup and hold with every start cell
+   dont_touch, so that the repairs add buffers and size only new cells.
+   Legalize again with the start cells locked.
+7. Prove the edited netlist equal to the patched RTL before any routing.
+8. Destroy the wires of every net whose pins changed, hold every other net
+   special, and route the changed nets alone, globally and in detail, on
+   M2 to M5. With the rest held, this is the incremental routing of the
+   closing notes.
+9. Repair antennas and route the repaired nets again until none is left.
+10. Fill, connect the supplies, and write the DEF, GDS and views.
 
-A second round takes what the first round's repair leaves on the routed
-wires.
+A second round repeats steps 6 to 9 on the routed ECO's own extraction,
+and only if step 10 shows a setup or hold miss. The bounds below cover
+both rounds together.
 
 Targets of the ECO
 ~~~~~~~~~~~~~~~~~~
 
 The ECO's sign-off configuration, ``agu_top_eco1``, takes the top's limits
 unchanged and adds bounds on the frozen figures, set from the patch's
-netlist before the run. With F new flops, G gates copied and S gates swept
-(both counted by the ECO script on the patch before any layout), the
-bounds allow the copied cells and a quarter again for the repairs of the
-new nets:
+netlist before the run. The patch copies G = 174 cells (160 gates and 14
+inverters for the start nets that it takes inverted), adds F = 56 flops and
+sweeps S = 174 cells, counted by the ECO script after the reuse of start
+nets. The bounds allow a quarter again of the copied cells for repair
+buffers, hold cells and antenna diodes:
 
-- cells added at most 1.25 (F + G) + 1, the one being a leaf buffer
-- cells removed at most S + 2, the two old registers
-- cells resized at most 0.25 (F + G)
+- cells added at most 1.25 (F + G) + 2 = 289, the two being leaf buffers
+- cells removed at most S + 2 = 176, the two old registers
+- cells resized 0, since no repair touches a start cell
 - cells moved 0
-- nets rerouted at most 3 (F + G), since each new cell has about three
-  nets, and the nets of the swept cells' neighbours are rerouted too
+- nets rerouted at most 3 x 289 + 2 S + 40 = 1,255: about three nets for
+  each added cell, two for each swept one, and the clock leaves and scan
+  enable nets that the new flops join
 
 The fillers, which the ECO removes and places again, are listed apart
 from these bounds in the frozen check's exceptions.
