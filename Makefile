@@ -250,6 +250,9 @@ eco-top: $(TOP)/eco.odb
 finish-top: $(TOP)/finish.odb
 	@cat $(TOP)/finish_taps.txt $(TOP)/finish_summary.txt
 
+$(TOP)/final.odb $(TOP)/final.def $(TOP)/final.v: $(TOP)/finish.odb ;
+$(SLICE)/final.odb $(SLICE)/final.def: $(SLICE)/finish.odb ;
+
 # GDS: the top's wires and cells with the routed slice's own GDS
 gds-top: $(TOP)/final.gds
 
@@ -289,6 +292,12 @@ doc/images/agu_top.png: $(TOP)/finish.odb $(SLICE)/finish.odb flow/picture.tcl
 	PICTURE_NETS="clk htree_*" PICTURE_HIDDEN="Nets/Power Nets/Ground Instances/StdCells/* Layers/M8" \
 	$(OPENROAD_RUN) flow/picture.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
 
+# The own checks of a finished top read the top that CHECKED_TOP names,
+# release 1.2's by default, or an ECO's, with the sign-off run of that
+# configuration.
+CHECKED_TOP ?= $(TOP)
+CHECKED_NAME ?= agu_top
+
 # Flat timing of both levels on extracted wires: the top's netlist with each
 # slice's netlist and parasitics by instance, each mode and corner in a
 # session of its own.  The release is judged on sign-off's own extraction
@@ -296,10 +305,10 @@ doc/images/agu_top.png: $(TOP)/finish.odb $(SLICE)/finish.odb flow/picture.tcl
 # beside in brackets.  The flow's extraction is written with the netlist
 # from the final database, so that the two match, and stays the one that
 # the layout stages and the hand-off read.
-FLAT = $(TOP)/flat
+FLAT = $(CHECKED_TOP)/flat
 FLAT_RUNS = $(foreach mode,func shift,$(foreach corner,slow fast,$(mode)_$(corner)))
 SIGNOFF_SLICE_PARASITICS ?= $(BUILD)/signoff/agu_slice/parasitics
-SIGNOFF_TOP_PARASITICS ?= $(BUILD)/signoff/agu_top/parasitics
+SIGNOFF_TOP_PARASITICS ?= $(BUILD)/signoff/$(CHECKED_NAME)/parasitics
 flat-timing: $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt)
 	@cat $^
 	@if grep -q "^FAIL" $^; then exit 1; fi
@@ -308,7 +317,9 @@ flat-timing-flow: $(foreach run,$(FLAT_RUNS),$(FLAT)/flow/$(run).txt)
 	@cat $^
 	@if grep -q "^FAIL" $^; then exit 1; fi
 
-$(FLAT)/agu_%.v: $(BUILD)/agu_%/final.odb scripts/extract_level.tcl
+$(FLAT)/agu_top.v: $(CHECKED_TOP)/final.odb
+$(FLAT)/agu_slice.v: $(SLICE)/final.odb
+$(FLAT)/agu_%.v: scripts/extract_level.tcl
 	@mkdir -p $(@D)
 	@LEVEL_ODB=$< LEVEL_NETLIST=$@ LEVEL_SPEF=$(FLAT)/agu_$*.spef \
 	$(PNR) scripts/extract_level.tcl > $(FLAT)/agu_$*.log 2>&1 || { tail -20 $(FLAT)/agu_$*.log; exit 1; }
@@ -326,7 +337,7 @@ FLAT_INPUTS = $(FLAT)/agu_top.v $(FLAT)/agu_slice.v scripts/flat_timing.tcl cons
 
 # Each sign-off SPEF is checked against the level's DEF through the run's
 # report, which names its inputs with their hashes.
-SIGNOFF_LAYOUTS = TOP_RUN_REPORT=$(SIGNOFF_TOP_PARASITICS)/../report.json TOP_DEF=$(TOP)/final.def \
+SIGNOFF_LAYOUTS = TOP_RUN_REPORT=$(SIGNOFF_TOP_PARASITICS)/../report.json TOP_DEF=$(CHECKED_TOP)/final.def \
   SLICE_RUN_REPORT=$(SIGNOFF_SLICE_PARASITICS)/../report.json SLICE_DEF=$(SLICE)/final.def
 
 # One session: $(1) mode, $(2) corner, $(3) report folder, $(4) reading,
@@ -357,7 +368,7 @@ $(foreach run,$(FLAT_RUNS),$(eval $(call flat_session,$(call flat_mode,$(run)),$
 # one, and on the slice's SPEF with a report of another layout (the top's).
 FLAT_BAD = $(BUILD)/flat_bad
 FLAT_BAD_SESSION = FLAT_MODE=func FLAT_CORNER=slow FLAT_DIR=$(FLAT_BAD) FLAT_READING=sign-off \
-  TOP_NETLIST=$(FLAT)/agu_top.v SLICE_NETLIST=$(FLAT)/agu_slice.v LIBS="$(SLOW_LIBS)" TOP_DEF=$(TOP)/final.def \
+  TOP_NETLIST=$(FLAT)/agu_top.v SLICE_NETLIST=$(FLAT)/agu_slice.v LIBS="$(SLOW_LIBS)" TOP_DEF=$(CHECKED_TOP)/final.def \
   SLICE_DEF=$(SLICE)/final.def TOP_RUN_REPORT=$(SIGNOFF_TOP_PARASITICS)/../report.json $(STA_RUN) scripts/flat_timing.tcl
 FLAT_SLICE_REPORT = SLICE_RUN_REPORT=$(SIGNOFF_SLICE_PARASITICS)/../report.json
 
@@ -394,9 +405,9 @@ tree-sections: $(SECTIONS)/func_slow.txt
 	@cat $<
 	@if grep -q "^FAIL" $<; then exit 1; fi
 
-$(SECTIONS)/cut.def: $(TOP)/finish.odb scripts/cut_tree_runs.py
+$(SECTIONS)/cut.def: $(CHECKED_TOP)/final.odb scripts/cut_tree_runs.py
 	@mkdir -p $(@D)
-	@python3 scripts/cut_tree_runs.py $(TOP)/final.def $@ --step 4
+	@python3 scripts/cut_tree_runs.py $(CHECKED_TOP)/final.def $@ --step 4
 
 $(SECTIONS)/agu_top.spef: $(SECTIONS)/cut.def scripts/extract_sections.tcl $(SLICE)/agu_slice.lef
 	@SECTIONS_DEF=$< SECTIONS_SPEF=$@ SLICE_LEF=$(SLICE)/agu_slice.lef \
@@ -413,8 +424,8 @@ signoff-top: $(TOP)/synth.v $(TOP)/finish.odb $(TOP)/final.gds
 
 # The top's chains are stitched again after its tree, so the check reads
 # the finished top.
-check-top: $(TOP)/finish.odb
-	@python3 scripts/check_floorplan.py --level top --def $(TOP)/final.def \
+check-top: $(CHECKED_TOP)/final.odb
+	@python3 scripts/check_floorplan.py --level top --def $(CHECKED_TOP)/final.def \
 	  --lef $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEF) $(SLICE)/agu_slice.lef --flow flow/top
 
 # The checker must fail on a slice whose west macros face the wall, with a
@@ -424,8 +435,8 @@ TARGET_LEFS = $(TECH_LEF) $(CELL_LEFS) $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_
 targets-slice: $(SLICE)/finish.odb
 	@python3 scripts/targets.py --level slice --def $(SLICE)/final.def --lef $(TARGET_LEFS)
 
-targets-top: $(TOP)/finish.odb
-	@python3 scripts/targets.py --level top --def $(TOP)/final.def --lef $(TARGET_LEFS) $(SLICE)/agu_slice.lef
+targets-top: $(CHECKED_TOP)/final.odb
+	@python3 scripts/targets.py --level top --def $(CHECKED_TOP)/final.def --lef $(TARGET_LEFS) $(SLICE)/agu_slice.lef
 
 # The targets script must fail a slice whose RVT cells are all made SLVT.
 targets-bad: $(SLICE)/finish.odb
@@ -448,3 +459,4 @@ check-floorplan-bad:
 
 include flow/ci.mk
 include flow/project.mk
+include flow/eco1.mk

@@ -1,7 +1,8 @@
 # Checks for continuous integration
 
 .PHONY: ci ci-flow-faults equiv-slice equiv-fault early-slice early-top \
-        scan-sim scan-sim-fault xcheck xcheck-fault ci-model ci-function-slice ci-function-top
+        scan-sim scan-sim-fault xcheck xcheck-fault ci-model ci-function ci-function-slice ci-function-top \
+        ci-function-eco1
 
 # The gate runs at the end of placement at both levels.
 $(SLICE)/place.sig $(TOP)/place.sig: flow/checks.tcl
@@ -68,7 +69,7 @@ equiv-fault: $(SLICE)/place_fault.v
 # with lengths and inversions traced from the netlists.  The top's chains
 # are stitched again by clock leaf after its tree, so its placed netlist no
 # longer holds them.
-SCAN = $(BUILD)/scan
+SCAN = $(CHECKED_TOP)/scan
 SCAN_SIM = SIM_MODELS=$(BUILD)/sim_models $(SCAN_SHIFT)
 
 $(SCAN)/agu_slice.chains: $(FLAT)/agu_slice.v scripts/scan_chains.py
@@ -99,11 +100,12 @@ scan-sim-fault: $(SCAN)/final_cut.v $(SCAN)/agu_slice.chains tests/scan/scan_tb.
 
 # ---------------------------------------------------------------- unknowns
 # Four-state simulation of the RTL through reset with idle inputs
-XCHECK = $(BUILD)/xcheck
-XCHECK_SOURCES = $(RTL) sim/fakeram7_64x256.sv tests/xcheck/xcheck_tb.sv $(XCHECK_RUN)
+XCHECK = $(CHECKED_TOP)/xcheck
+XCHECK_RTL ?= $(RTL)
+XCHECK_SOURCES = $(XCHECK_RTL) sim/fakeram7_64x256.sv tests/xcheck/xcheck_tb.sv $(XCHECK_RUN)
 
 xcheck: $(XCHECK_SOURCES) tests/xcheck/xcheck_resets.sv
-	@$(XCHECK_RUN) tests/xcheck/xcheck_resets.sv $(XCHECK)/xcheck.log
+	@XCHECK_RTL="$(XCHECK_RTL)" $(XCHECK_RUN) tests/xcheck/xcheck_resets.sv $(XCHECK)/xcheck.log
 
 # Without cfg_rst_n the register port's handshake stays unknown and the
 # STATUS read goes unanswered; without rst_n the core's outputs are unknown.
@@ -136,22 +138,44 @@ early-top: $(TOP)/synth.v $(SLICE_VIEWS)
 # Steps in order; the first failure ends the run.  Each step's output goes
 # to its log, and its last lines to the terminal.
 CI = $(BUILD)/ci
-CI_STEPS = ci-model ci-function-slice ci-function-top place-slice equiv-slice early-slice early-top \
+CI_STEPS = ci-model ci-function place-slice equiv-slice early-slice early-top \
   check-slice check-floorplan-bad
-# Mutants run at the top alone, whose mutants reach into the slices too: the
-# slice's took 6 minutes and the top's 27, more than CI can spend on both.
+# Mutants run on the ECO's patched RTL alone, which holds release 1.2's RTL
+# with the change: the top's mutants reach into the slices too, and one
+# such run takes 10 to 27 minutes, more than CI can spend twice.  Release
+# 1.2's RTL is locked, and its own mutants were judged in its release run.
 # Coverage runs from RTL freeze on.
 CI_SLICE_CHECKS ?= lock,design,bench,coverage
-CI_TOP_CHECKS ?= lock,design,bench,coverage,mutants
+CI_TOP_CHECKS ?= lock,design,bench,coverage
+CI_ECO1_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci-model:
-	@if [ -f model/test_agu_model.py ]; then python3 model/test_agu_model.py; else echo "no model test"; fi
+ci-model: $(ECO1_DESIGN)
+	python3 model/test_agu_model.py
+	python3 $(ECO1_SRC)/model/test_agu_model.py
+
+# The three configurations' function checks side by side, each with its
+# own log; the step fails if any of them fails.
+ci-function: $(ECO1_DESIGN)
+	@mkdir -p $(CI); status=0; pids=""; \
+	for config in slice top eco1; do \
+	  $(MAKE) --no-print-directory ci-function-$$config > $(CI)/ci-function-$$config.log 2>&1 & pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do \
+	  wait $$pid || status=1; \
+	done; \
+	for config in slice top eco1; do \
+	  echo "ci-function-$$config: $$(tail -n 1 $(CI)/ci-function-$$config.log)"; \
+	done; \
+	exit $$status
 
 ci-function-slice:
 	signoff run signoff/agu_slice.toml --only $(CI_SLICE_CHECKS) --out $(EARLY)/ci_slice_function -j 4
 
 ci-function-top:
 	signoff run signoff/agu_top.toml --only $(CI_TOP_CHECKS) --out $(EARLY)/ci_top_function -j 4
+
+ci-function-eco1: $(ECO1_DESIGN)
+	signoff run signoff/agu_top_eco1.toml --only $(CI_ECO1_CHECKS) --out $(EARLY)/ci_eco1_function -j 4
 
 ci:
 	@mkdir -p $(CI)
