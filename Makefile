@@ -263,22 +263,24 @@ $(TOP)/final.gds: $(TOP)/finish.odb $(SLICE)/final.gds flow/gds.py
 	  --top agu_top --empty fakeram7_64x256 --out $@ > $(TOP)/gds.log 2>&1 || { cat $(TOP)/gds.log; exit 1; }
 	@cat $(TOP)/gds.log
 
-# Views of the finished top for chip integration, one corner a session
-TOP_HANDOFF_VIEWS = $(TOP)/agu_top.lef $(TOP)/agu_top_slow.lib $(TOP)/agu_top_fast.lib $(TOP)/agu_top_typical.lib
+# Views of the finished top for chip integration, one corner a session;
+# CHECKED_TOP names release 1.2's top or the ECO's
+TOP_HANDOFF_VIEWS = $(CHECKED_TOP)/agu_top.lef $(CHECKED_TOP)/agu_top_slow.lib $(CHECKED_TOP)/agu_top_fast.lib \
+  $(CHECKED_TOP)/agu_top_typical.lib
 views-top: $(TOP_HANDOFF_VIEWS)
 
-$(TOP)/views.sig: $(TOP)/finish.odb $(SLICE_VIEWS) flow/common.tcl flow/top/views.tcl constraints/agu_top.sdc FORCE
+$(CHECKED_TOP)/views.sig: $(CHECKED_TOP)/final.odb $(SLICE_VIEWS) flow/common.tcl flow/top/views.tcl constraints/agu_top.sdc FORCE
 	$(call stamp,$(VTS))
 
-$(TOP)/agu_top_%.lib: $(TOP)/views.sig
-	@echo "$* view of agu_top"
-	@DESIGN=agu_top LEVEL_DIR=$(TOP) STAGE=views_$* STAGE_INPUT=$(TOP)/final.odb \
+$(CHECKED_TOP)/agu_top_%.lib: $(CHECKED_TOP)/views.sig
+	@echo "$* view of agu_top in $(CHECKED_TOP)"
+	@DESIGN=agu_top LEVEL_DIR=$(CHECKED_TOP) STAGE=views_$* STAGE_INPUT=$(CHECKED_TOP)/final.odb \
 	SDC_FILE=constraints/agu_top.sdc SDC_NO_DRIVERS=1 CORNERS=$* $(TOP_VIEWS) \
 	EXTRA_TYPICAL_LIBS=$(SLICE)/agu_slice_typical.lib \
-	$(PNR) -log $(TOP)/views_$*.log flow/top/views.tcl > /dev/null 2>$(TOP)/views_$*.err \
-	  || { tail -30 $(TOP)/views_$*.log; exit 1; }
+	$(PNR) -log $(CHECKED_TOP)/views_$*.log flow/top/views.tcl > /dev/null 2>$(CHECKED_TOP)/views_$*.err \
+	  || { tail -30 $(CHECKED_TOP)/views_$*.log; exit 1; }
 
-$(TOP)/agu_top.lef: $(TOP)/agu_top_slow.lib
+$(CHECKED_TOP)/agu_top.lef: $(CHECKED_TOP)/agu_top_slow.lib
 
 # The top's picture shows the slices' outlines with their macros, and the
 # H-tree's wires alone: the power nets, the other signals and the cells
@@ -321,7 +323,7 @@ $(FLAT)/agu_top.v: $(CHECKED_TOP)/final.odb
 $(FLAT)/agu_slice.v: $(SLICE)/final.odb
 $(FLAT)/agu_%.v: scripts/extract_level.tcl
 	@mkdir -p $(@D)
-	@LEVEL_ODB=$< LEVEL_NETLIST=$@ LEVEL_SPEF=$(FLAT)/agu_$*.spef \
+	@LEVEL_ODB=$(filter %.odb,$^) LEVEL_NETLIST=$@ LEVEL_SPEF=$(FLAT)/agu_$*.spef \
 	$(PNR) scripts/extract_level.tcl > $(FLAT)/agu_$*.log 2>&1 || { tail -20 $(FLAT)/agu_$*.log; exit 1; }
 
 $(FLAT)/agu_%.spef: $(FLAT)/agu_%.v ;

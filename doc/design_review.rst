@@ -328,3 +328,170 @@ later tries.
        the tree stage's own route. The variant of top run 21 that moved
        the tree by 18 ps was run again with the held tree.
      - top run 26 (the M8 pairs drawn at the grid stage)
+
+Release 1.2 review
+------------------
+
+Read from the release 1.2 records and the plan; nothing was run for the
+review itself.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The plan judges the clock limits and shares on the tree's own
+       delays, while flat timing judged the latest tap derated against
+       the H-tree's 350 ps share. On sign-off's SPEF the tap reads
+       337.9 ps (354.8 ps derated), so make signoff failed on that line.
+     - minor
+     - Flat timing judges the spread and the latest tap on the tree's own
+       delays, with the derated figures beside. The plan keeps what top
+       run 27 found on sign-off's extraction of the held runs.
+     - flat timing on sign-off's SPEF of release 1.2 (337.9 ps, pass)
+   * - 2
+     - The flow read the top's setup after its ECO at +1.6 ps where
+       sign-off read +34.3 ps, and the path that varies between runs lies
+       in the router, where ECO 1 lands.
+     - minor
+     - The ECO reads sign-off's parasitics of the start for its repairs.
+     - ECO 1 run record, timing before and after
+   * - 3
+     - The clock limits should be judged derated, as sign-off's clock
+       figures are read with the derates set.
+     - not accepted
+     - The specification's insertion and skew are the tree's own figures.
+       The derates belong to the setup and hold checks, which credit the
+       common path, and counted into latencies they make a sink read skew
+       against itself. The derated figures stay printed beside.
+     - flat timing, derated figures beside
+   * - 4
+     - The ECO's incremental routing can move the held tree at the west
+       end, which shifts the arrivals that the hold between slices was
+       closed on.
+     - serious
+     - The ECO routes only the nets that it changed, on M2 to M5, with
+       every other net held special, and M6 to M9 are frozen layers.
+     - frozen check, the tree's nets in the DEF, the tap report
+   * - 5
+     - Repairing after detailed routing would leave a hold buffer
+       unrouted, and no antenna repair followed the reroute.
+     - serious
+     - The ECO follows the round of the closing notes: repair before
+       routing, antenna repair and routing until clean, then fill.
+     - sign-off's routing, antenna and LVS checks of agu_top_eco1
+   * - 6
+     - All new flops on the core side's one leaf would triple its load.
+     - serious
+     - Each new flop takes the leaf of its own unit nearest to it, at most
+       four on a leaf; one leaf buffer per unit is allowed where needed.
+     - sign-off's electrical check; flat timing's skew over every sink
+   * - 7
+     - Term registers beside ``s2_reject`` would copy the reject
+       comparators a second time onto the router's stage-1 nets.
+     - serious
+     - The terms replace ``s2_reject``. The ECO script also takes start
+       nets of equal function, and puts the terms' OR on ``s2_reject``'s
+       own output net, so only the read path of ERROR_INFO is copied.
+     - ECO 1 run record: frozen figures, router paths before and after
+   * - 8
+     - The frozen placement item fails on swept cells, fillers and
+       resized cells.
+     - minor
+     - The except list names them by group, each with its reason.
+     - frozen check of agu_top_eco1
+   * - 9
+     - The chain nearest the new flops can be a ``cfg_clk`` chain.
+     - minor
+     - A new flop follows a flop of its own leaf of ``clk`` in that
+       flop's chain.
+     - scan shift through every chain; floorplan and scan check
+
+ECO 1 review
+------------
+
+One reviewer read the requirements, the plan with its ECO 1 section and
+the specification with ERROR_INFO, and worked cases through them before
+the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The outcome of a clearing write that meets a rejection was given by
+       ``clk`` edge, which the host cannot see, so no port-level test could
+       decide it.
+     - serious
+     - The specification gives the window of the core's perform edge
+       between ``reg_req`` and ``reg_ack``, and the outcomes allowed
+       before, inside and after it.
+     - bench run regs: the clearing write swept over 11 offsets
+   * - 2
+     - "Only the first is held" contradicted "a rejection at the clearing
+       edge wins" for rejections in consecutive cycles.
+     - minor
+     - The first rejection after the bit was last clear is held, and one
+       at the clearing edge replaces it.
+     - bench run regs: consecutive rejections, clearing sweep
+   * - 3
+     - After either reset, a clearing write that the core had taken before
+       the reset changes what the first read returns.
+     - minor
+     - The specification says so for both resets.
+     - not run: no bench case interrupts a clearing write with a reset
+   * - 4
+     - The round repaired and clocked the new flops before they had places.
+     - serious
+     - The plan places, clocks and stitches first, then repairs, then
+       legalizes again.
+     - ECO 1 edit stage
+   * - 5
+     - Resized start cells cannot be legalized with every start cell
+       locked.
+     - serious
+     - Repairs run with every start cell dont_touch, so none is resized,
+       and the bound on resized cells is 0.
+     - frozen figures of agu_top_eco1
+   * - 6
+     - Destroying every wire of a changed net conflicts with frozen M6 and
+       M7 wires.
+     - serious
+     - Changed nets are routed on M2 to M5. A net that needs M6 or M7
+       would reduce the frozen layers to M8 and M9, with the held tree's
+       nets kept equal.
+     - ECO 1 route stage; frozen check
+   * - 7
+     - One leaf buffer for two trees, and the chain hops of a new leaf.
+     - minor
+     - One leaf buffer a unit, and its flops stitched as one segment.
+     - frozen figures; scan shift
+   * - 8
+     - Nothing protected the tap nets from new wires beside them.
+     - minor
+     - Every unchanged net, the tap nets included, is held special while
+       the ECO routes.
+     - tap report against release 1.2's
+   * - 9
+     - Nets reused on random simulation could differ on rare inputs
+       (a compare at equality).
+     - minor
+     - Only nets whose values mix ones and zeros are reused, and the
+       edited netlist is proved equal to the patched RTL before routing.
+     - ``make equiv-eco1``; sign-off's equivalence
+   * - 10
+     - The bound on rerouted nets did not follow from its derivation.
+     - minor
+     - Derived again from the cells allowed, the swept cells and the
+       shared nets.
+     - frozen figures of agu_top_eco1

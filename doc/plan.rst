@@ -563,6 +563,9 @@ stages with a proof between them:
    dont_touch, so that the repairs add buffers and size only new cells.
    Legalize again with the start cells locked.
 7. Prove the edited netlist equal to the patched RTL before any routing.
+   On the edited top the prover found no relation between the registers
+   and ended undecided, so sign-off's equivalence of the routed ECO stands
+   in, and the routing does not wait for this proof.
 8. Destroy the wires of every net whose pins changed, hold every other net
    special, and route the changed nets alone, globally and in detail, on
    M2 to M5. With the rest held, this is the incremental routing of the
@@ -579,22 +582,32 @@ Targets of the ECO
 
 The ECO's sign-off configuration, ``agu_top_eco1``, takes the top's limits
 unchanged and adds bounds on the frozen figures, set from the patch's
-netlist before the run. The patch copies G = 174 cells (160 gates and 14
-inverters for the start nets that it takes inverted), adds F = 56 flops and
-sweeps S = 174 cells, counted by the ECO script after the reuse of start
-nets. The bounds allow a quarter again of the copied cells for repair
-buffers, hold cells and antenna diodes:
+netlist before the sign-off run. The patch copies G = 139 cells (125
+gates, 13 inverters for start nets that it takes inverted, and the
+inverter that puts the terms' OR on ``s2_reject``'s net), adds F = 56
+flops and sweeps S = 83 cells, counted by the ECO script after the reuse
+of start nets. The bounds allow a quarter again of the copied cells for
+repair buffers, hold cells and antenna diodes:
 
-- cells added at most 1.25 (F + G) + 2 = 289, the two being leaf buffers
-- cells removed at most S + 2 = 176, the two old registers
+- cells added at most 1.25 (F + G) + 2 = 245, the two being leaf buffers
+- cells removed at most S + 2 = 85, the two old registers
 - cells resized 0, since no repair touches a start cell
 - cells moved 0
-- nets rerouted at most 3 x 289 + 2 S + 40 = 1,255: about three nets for
+- nets rerouted at most 3 x 245 + 2 S + 40 = 941: about three nets for
   each added cell, two for each swept one, and the clock leaves and scan
   enable nets that the new flops join
 
-The fillers, which the ECO removes and places again, are listed apart
-from these bounds in the frozen check's exceptions.
+An earlier count of the patch, before the script took inverted start nets
+and replaced ``s2_reject`` on its own net, gave G = 174 and S = 174, and
+the first bounds (289, 176 and 1,255) came from it.
+
+Two things came out of the first layouts that the plan had not foreseen.
+The router cannot reach a new cell's pins under M1 and M2 wires that it
+must keep, so the nets whose wires cross the new cells there are routed
+again too (about 420). And some changed nets had M6 and M7 wires in
+release 1.2 that the ECO's routing on M2 to M5 takes away, so the frozen
+layers are M8 and M9 with their vias, and the held tree's nets are
+compared in the DEF on their own.
 
 Its bench, coverage and mutants run on the patched copy of the RTL and
 bench, equivalence compares the ECO's layout with the patched RTL, and the

@@ -79,6 +79,26 @@ if {[info exists ::env(PICTURE_NETS)]} {
   }
 }
 
+# Cells named in PICTURE_MARKED, one a line, each drawn as a box on the
+# outline layer, so that an ECO's new cells stand out
+if {[info exists ::env(PICTURE_MARKED)]} {
+  set marks [odb::dbNet_create $block picture_marks]
+  set wire [odb::dbSWire_create $marks ROUTED]
+  set layer [[[ord::get_db] getTech] findLayer $::env(PICTURE_MARK_LAYER)]
+  set marked 0
+  foreach name [split [string trim [read [open $::env(PICTURE_MARKED)]]] \n] {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "picture: no instance $name"
+    }
+    set box [$inst getBBox]
+    odb::dbSBox_create $wire $layer [expr {[$box xMin] - 150}] [expr {[$box yMin] - 150}] \
+      [expr {[$box xMax] + 150}] [expr {[$box yMax] + 150}] STRIPE
+    incr marked
+  }
+  puts "picture: $marked cells marked"
+}
+
 # Fillers and taps would grey out the rows.  set_display_controls works only
 # with the GUI open, which this batch run never does, so the controls go to
 # save_image as display options instead.
@@ -90,5 +110,8 @@ if {[info exists ::env(PICTURE_SHOWN)]} {
   foreach control $::env(PICTURE_SHOWN) {
     lappend options -display_option [list $control true]
   }
+}
+if {[info exists ::env(PICTURE_AREA)]} {
+  lappend options -area $::env(PICTURE_AREA)
 }
 save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(IMAGE)

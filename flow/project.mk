@@ -1,6 +1,6 @@
 # Bench, protocol models, the whole sign-off and the hand-off views
 
-.PHONY: bench model signoff handoff
+.PHONY: bench model signoff handoff handoff-files
 
 bench:
 	tb/run_bench.sh
@@ -9,33 +9,43 @@ model:
 	$(MAKE) -C model/murphi model
 
 # Every level to GDS, the sign-off command on each, then the project's own
-# checks.  The slice's whole run ends before the top's begins, since the
-# top's levels check reads it; the top's layout is built meanwhile.  Flat
-# timing reads the parasitics that both whole runs write, so the checks
-# start only once the runs have ended, whatever -j says.  Every check runs
-# even when one before it fails, and make fails at the end.
+# checks.  The slice's whole run ends before the tops' begin, since their
+# levels check reads it; release 1.2's top is built meanwhile.  The ECO
+# starts from that top and sign-off's extraction of it, and the two tops'
+# whole runs then go side by side.  Flat timing reads the parasitics that
+# the whole runs write, so the checks start only once the runs have ended.
+# Every check runs even when one before it fails, and make fails at the end.
+OWN_CHECKS_TOP = flat-timing tree-sections targets-top check-top scan-sim xcheck
+ECO1_CHECKS = CHECKED_TOP=$(ECO1) CHECKED_NAME=agu_top_eco1 XCHECK_RTL="$(ECO1_RTL)"
+
 signoff:
 	@status=0; \
 	$(MAKE) -k signoff-slice $(TOP)/synth.v $(TOP)/finish.odb $(TOP)/final.gds || status=1; \
-	$(MAKE) -k signoff-top || status=1; \
-	$(MAKE) -k flat-timing flat-timing-bad tree-sections targets-slice targets-top targets-bad check-top scan-sim xcheck \
-	  || status=1; \
+	$(MAKE) -k signoff-top & top=$$!; \
+	{ $(MAKE) -k $(ECO1)/final.gds $(ECO1)/synth.v $(ECO1_DESIGN) && $(MAKE) -k signoff-eco1; } & eco=$$!; \
+	wait $$top || status=1; \
+	wait $$eco || status=1; \
+	$(MAKE) -k $(OWN_CHECKS_TOP) flat-timing-bad targets-slice targets-bad || status=1; \
+	$(MAKE) -k $(ECO1_CHECKS) $(OWN_CHECKS_TOP) || status=1; \
 	exit $$status
 
 # Hand-off views of both levels, in one folder with a manifest: GDS, routed
 # database, LEF, Liberty at SS, TT and FF, final netlist with its chains,
 # one SPEF (the kit has one set of extraction rules), an SDC a mode, and
-# the flat timing reports
+# the flat timing reports.  Release 1.3 hands off the ECO's top.
 HANDOFF = $(BUILD)/handoff
-HANDOFF_SDC = $(foreach level,$(SLICE)/agu_slice $(TOP)/agu_top,$(level)_func.sdc $(level)_shift.sdc)
+HANDOFF_SDC = $(foreach level,$(SLICE)/agu_slice $(CHECKED_TOP)/agu_top,$(level)_func.sdc $(level)_shift.sdc)
 
-handoff: $(SLICE)/final.gds $(SLICE_VIEWS) $(TOP)/final.gds $(TOP_HANDOFF_VIEWS) $(FLAT)/agu_slice.v $(FLAT)/agu_top.v \
-  $(HANDOFF_SDC) $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt) $(SECTIONS)/func_slow.txt
+handoff:
+	$(MAKE) $(ECO1_CHECKS) handoff-files
+
+handoff-files: $(SLICE)/final.gds $(SLICE_VIEWS) $(CHECKED_TOP)/final.gds $(TOP_HANDOFF_VIEWS) $(FLAT)/agu_slice.v \
+  $(FLAT)/agu_top.v $(HANDOFF_SDC) $(foreach run,$(FLAT_RUNS),$(FLAT)/$(run).txt) $(SECTIONS)/func_slow.txt
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
 	cp -p $(SLICE)/final.gds $(HANDOFF)/agu_slice.gds
 	cp -p $(SLICE)/final.odb $(HANDOFF)/agu_slice.odb
-	cp -p $(TOP)/final.gds $(HANDOFF)/agu_top.gds
-	cp -p $(TOP)/final.odb $(HANDOFF)/agu_top.odb
+	cp -p $(CHECKED_TOP)/final.gds $(HANDOFF)/agu_top.gds
+	cp -p $(CHECKED_TOP)/final.odb $(HANDOFF)/agu_top.odb
 	cp -p $(SLICE_VIEWS) $(TOP_HANDOFF_VIEWS) $(HANDOFF_SDC) $(HANDOFF)/
 	cp -p $(FLAT)/agu_slice.v $(FLAT)/agu_slice.spef $(FLAT)/agu_top.v $(FLAT)/agu_top.spef $(HANDOFF)/
 	cp -p $(FLAT)/*.txt $(FLAT)/*.rpt $(HANDOFF)/
@@ -50,8 +60,8 @@ $(SLICE)/agu_slice_%.sdc: $(FLAT)/agu_slice.v constraints/agu_slice.sdc scripts/
 	@SIGNOFF_MODE=$* SDC_LEVEL=agu_slice SDC_NETLIST=$< SDC_SPEF=$(FLAT)/agu_slice.spef SDC_OUT=$@ \
 	$(STA_RUN) scripts/write_sdc.tcl > $(SLICE)/sdc_$*.log 2>&1 || { tail -20 $(SLICE)/sdc_$*.log; exit 1; }
 
-$(TOP)/agu_top_%.sdc: $(FLAT)/agu_top.v constraints/agu_top.sdc scripts/write_sdc.tcl $(SLICE_VIEWS)
+$(CHECKED_TOP)/agu_top_%.sdc: $(FLAT)/agu_top.v constraints/agu_top.sdc scripts/write_sdc.tcl $(SLICE_VIEWS)
 	@echo "$* constraints of agu_top"
 	@SIGNOFF_MODE=$* SDC_LEVEL=agu_top SDC_NETLIST=$< SDC_SPEF=$(FLAT)/agu_top.spef SDC_OUT=$@ \
 	$(TOP_VIEWS) EXTRA_TYPICAL_LIBS=$(SLICE)/agu_slice_typical.lib \
-	$(STA_RUN) scripts/write_sdc.tcl > $(TOP)/sdc_$*.log 2>&1 || { tail -20 $(TOP)/sdc_$*.log; exit 1; }
+	$(STA_RUN) scripts/write_sdc.tcl > $(CHECKED_TOP)/sdc_$*.log 2>&1 || { tail -20 $(CHECKED_TOP)/sdc_$*.log; exit 1; }

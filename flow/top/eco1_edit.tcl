@@ -82,8 +82,16 @@ proc find_net {name} {
   }
   return $net
 }
+# The start's names keep the netlist's escaped brackets, and new flops are
+# named so too, or the DEF would write their brackets as bus bits.
+proc escaped {name} {
+  return [string map {[ \\[ ] \\]} $name]
+}
 proc find_inst {name} {
-  set inst [$::block findInst $name]
+  set inst [$::block findInst [escaped $name]]
+  if {$inst eq "NULL"} {
+    set inst [$::block findInst $name]
+  }
   if {$inst eq "NULL"} {
     error "eco1: no instance $name"
   }
@@ -103,8 +111,8 @@ proc eco_flop {name master} {
   if {![regexp {^DFFHQNx([123])_ASAP7_75t_(\w+)$} $master -> drive vt]} {
     error "eco1: $name is a $master, which has no scan twin"
   }
-  odb::dbInst_create $::block [$::db findMaster SDFHx${drive}_ASAP7_75t_$vt] $name
-  lappend ::new_flops $name
+  odb::dbInst_create $::block [$::db findMaster SDFHx${drive}_ASAP7_75t_$vt] [escaped $name]
+  lappend ::new_flops [escaped $name]
 }
 proc eco_connect {inst pin net} {
   set iterm [[find_inst $inst] findITerm $pin]
@@ -254,11 +262,37 @@ lock_start
 detailed_placement
 unlock_start
 
+# Nets that are new or whose pins changed
+proc changed_nets {} {
+  set changed {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $::start_pins $name] || [dict get $::start_pins $name] ne [net_pins $net]} {
+      lappend changed $name
+    }
+  }
+  return [lsort $changed]
+}
+
+# Sign-off's parasitics without the changed nets, whose wires are gone
+proc read_start_parasitics {changed} {
+  set list $::level_dir/${::stage}_estimated_nets.txt
+  set out [open $list w]
+  puts $out [join $changed \n]
+  close $out
+  foreach {corner variable} {slow START_SPEF_SLOW fast START_SPEF_FAST} {
+    set kept $::level_dir/${::stage}_start_$corner.spef
+    exec python3 scripts/spef_without.py $::env($variable) $list $kept >@ stdout
+    read_spef -corner $corner $kept
+  }
+}
+
 # Repair of the changed nets
 # Every start cell, and every start net whose pins did not change, is
 # dont_touch while the repairs run, so that they work on the new cells and
-# the changed nets alone.  The nets that the start had keep sign-off's
-# parasitics, and the new ones take placement estimates.  Hold is repaired
+# the changed nets alone.  The unchanged nets keep sign-off's parasitics,
+# and the others take placement estimates.  Hold is repaired
 # without the flow's margin, which the start itself does not keep on this
 # reading (release 1.2 reads 1 to 2 ps here and 10 ps in sign-off).
 set held_nets {}
@@ -276,8 +310,7 @@ foreach inst [$block getInsts] {
   }
 }
 estimate_parasitics -placement
-read_spef -corner slow $::env(START_SPEF_SLOW)
-read_spef -corner fast $::env(START_SPEF_FAST)
+read_start_parasitics [changed_nets]
 puts "eco1: before repair, setup [worst_slack -max] ps, hold [worst_slack -min] ps"
 repair_design
 repair_timing -setup
@@ -300,19 +333,18 @@ check_placement -verbose
 
 # Nets to route: every net that is new or whose pins changed, with the
 # wires of the changed ones removed
-set changed {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND}} continue
-  set name [$net getName]
-  if {![dict exists $start_pins $name] || [dict get $start_pins $name] ne [net_pins $net]} {
-    lappend changed $name
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
+set changed [changed_nets]
+foreach name $changed {
+  set net [$block findNet $name]
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
 set out [open $level_dir/${stage}_nets.txt w]
-puts $out [join [lsort $changed] \n]
+puts $out [join $changed \n]
+close $out
+set out [open $level_dir/${stage}_start_cells.txt w]
+puts $out [join [lsort [dict keys $start_insts]] \n]
 close $out
 
 set added [llength [lmap inst [$block getInsts] {
