@@ -44,6 +44,28 @@ What the cluster must provide
   slices 0 to 7 in turn from the last core reset, so the consumer can tell
   which output carries which part of a request.
 
+First rejected request (release 1.3)
+-------------------------------------
+
+Release 1.3 adds ERROR_INFO at register address 6 (Interface
+specification, First rejected request). A driver that sees
+``STATUS.request_error`` reads ERROR_INFO to learn the first rejected
+request's descriptor, level, layer and kind, and the cause (1 descriptor not
+committed, 2 level, 3 layer, 4 copy not inside the level, 5 footprint
+outside it), and then writes 1 to ``STATUS[8]``, which clears both. Later
+rejections are not recorded until that clear, so a driver that wants every
+rejection clears at once after each read. In release 1.2 address 6 reads
+as 0, so a driver can tell the releases apart by a rejected request.
+
+The change is an ECO of the top alone. The slices, their views and the
+top's ports, pins, outline and clock taps are those of release 1.2, and the
+top's new logic sits in the spine at the west end, beside the register
+port. The views of the hand-off come from the ECO's top.
+
+.. image:: images/agu_top_eco1_west.png
+   :width: 600
+   :alt: the west end of the spine with the ECO's 446 added cells marked
+
 Clock
 -----
 
