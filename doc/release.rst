@@ -1,3 +1,41 @@
+Release 1.3 (in progress)
+=========================
+
+Release 1.3 adds ERROR_INFO (register address 6), which holds the first
+rejected request's descriptor, level, layer and kind and the cause of its
+rejection (Interface specification, First rejected request). It is made
+as ECO 1 on the routed top of release 1.2, whose RTL and scripts stay as
+they were, so that make still rebuilds release 1.2 byte for byte. The
+change is the patch in ``eco/``, which make applies to a copy in the build
+folder, and two layout stages on release 1.2's finished top (design plan,
+ECO 1). It is not released: no tag ``v1.3`` was made.
+
+What its sign-off shows
+-----------------------
+
+The figures are from top run 28 on the release 1.2 build, and the whole
+run of the sign-off command on ``agu_top_eco1`` that followed it:
+
+- 29 checks pass: lock, design, bench, coverage, mutants, gate
+  simulation, equivalence and RTL checks against the patched RTL,
+  crossings, the frozen check against release 1.2's DEF, placement,
+  routing, grid, power (320.8 mW), drop (1.91%), DRC, LVS, every timing
+  check and the levels check.
+- Setup is met by 32.8 ps at SS and hold by 10.9 ps at FF, against
+  34.3 ps and 10.3 ps for release 1.2 on the same sign-off.
+- It fails on two of its own bounds, cells added (446 against 245) and
+  nets rerouted (1,437 against 941), and on the record check, since
+  ``runs/signoff.csv`` had no row for the new configuration.
+
+The held H-tree's nets are equal in the DEF. On the flow's extraction six
+taps at the west end come up to 0.2 ps earlier, against the plan's
+0.1 ps. Each open item stands in ``signoff/pending`` with its figure and
+cause.
+
+Not run: ``make signoff`` from a clean checkout through the ECO, and
+``signoff run --release`` on ``agu_top_eco1``.
+
+
 Release 1.2
 ===========
 

@@ -65,3 +65,7 @@ release_1_2a,make signoff from a clean checkout of 0b353f6 (slice run 20; top ru
 release_1_2b,make signoff from a clean checkout of e4cf171 (ECO port buffers on scan_out 8 and 9),signoff,34.3,0.0,10.3,,0,,slice SIGNOFF PASS (28); top: every finished check passed; drc not finished when the session stopped; flow flat insertion 541.6 ps
 release_1_2c,make signoff from a clean checkout of 2224ff8 (slice run 20; top run 26 with ECO port buffers),signoff,34.3,0.0,10.3,,0,5186,slice SIGNOFF PASS (28; release 30); top SIGNOFF PASS (29; release 31); own checks pass but flat func SS latest tap 354.8 ps derated against 350 on sign-off's SPEF
 top_27,release 1.2 tree read on sign-off's extraction of the DEF as is and with held runs in 16 / 4 / 1 um pieces,analysis,,,,,,,latest tap 337.9 / 325.6 / 324.7 / 329.0 ps without derates; flow 323.0; one RC section per routed shape
+top_28a,ECO 1 first edit: every changed cone copied (160 gates),edit,-450.5,,1.5,,,,req_ready_q's copied adder chain; 239 hold buffers at the flow's 5 ps margin
+top_28b,ECO 1 with s2_reject replaced by its terms' OR; changed nets alone routed,route,,,,,DRT-0073,,nine new pins without access under held M1/M2 wires
+top_28c,ECO 1 with the access nets kept for the router to move,route,-79.0,,3.4,,0,,stage reading; 30 ps worse than routing them anew
+top_28,ECO 1 final: 446 cells added; sign-off of agu_top_eco1,signoff,32.8,0.0,10.9,,0,5239,SIGNOFF FAIL (29 passed): goals cells_added 446/245 and nets_rerouted 1437/941; record row missing; flat flow setup +43.8 hold +10.9; taps up to 0.2 ps earlier
