@@ -459,6 +459,6 @@ check-floorplan-bad:
 	  && grep -q "^FAIL  routing layers: M2-M7" $(BUILD)/check_floorplan_bad.txt \
 	  && echo "check_floorplan failed the bad slice on all three faults"
 
+include flow/eco1.mk
 include flow/ci.mk
 include flow/project.mk
-include flow/eco1.mk
