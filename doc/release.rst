@@ -27,9 +27,10 @@ run of the sign-off command on ``agu_top_eco1`` that followed it:
   nets rerouted (1,437 against 941), and on the record check, since
   ``runs/signoff.csv`` had no row for the new configuration.
 
-The held H-tree's nets are equal in the DEF. On the flow's extraction six
-taps at the west end come up to 0.2 ps earlier, against the plan's
-0.1 ps. Each open item stands in ``signoff/pending`` with its figure and
+The held H-tree's nets are equal in the DEF. The taps of columns 0 and 1
+move by up to 0.3 ps on sign-off's SPEF and 0.2 ps on the flow's
+extraction, against the plan's 0.1 ps. Flat timing on sign-off's SPEF of
+the ECO passes in both modes at SS and FF. Each open item stands in ``signoff/pending`` with its figure and
 cause.
 
 Not run: ``make signoff`` from a clean checkout through the ECO, and

@@ -35,3 +35,6 @@ agu_top,setup_slack_ns,0.034294
 agu_top,synth_cells,16813
 agu_top,timed_endpoints,45968
 agu_top,wire_length_um,325539
+agu_top_eco1,hold_slack_ns,0.010855
+agu_top_eco1,period_ns,0.909
+agu_top_eco1,setup_slack_ns,0.032789

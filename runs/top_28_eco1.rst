@@ -154,6 +154,55 @@ insertion SS (ps)                  541.6        541.4
 skew SS (ps)                       59.5         59.5
 =================================  ===========  ========
 
+Sign-off of agu_top_eco1
+------------------------
+
+The whole run of the sign-off command on the routed ECO (``-j 13``, 60
+minutes) ends::
+
+  FAIL  goals        5 of 7 items passed, 0 s
+          fail cells_added: 446 (at most 245)
+          fail nets_rerouted: 1437 (at most 941)
+  ERROR record       0 of 1 items passed, 0 s
+          error run: runs/signoff.csv has no row for agu_top_eco1: run once with --record, and commit it
+  SIGNOFF FAIL agu_top_eco1 (not signed off): 29 passed; failed: goals, record; not applicable: antenna, rebuilt, faults
+
+Every other check passes, frozen and DRC (436 windows) and LVS among them.
+The record row was then written by a run of the slack check alone with
+``--record`` on the same layout. Sign-off's slack, release 1.2's top
+against ECO 1's:
+
+=====================  ===========  ========
+sign-off slack (ps)    release 1.2  ECO 1
+=====================  ===========  ========
+func setup SS          34.3         32.8
+func hold SS           31.2         30.5
+func hold FF           10.3         10.9
+shift setup SS         4474.2       4473.8
+shift hold FF          10.3         10.9
+=====================  ===========  ========
+
+Flat timing on sign-off's SPEF of each top's whole run (release 1.2's
+from its release run, judged with the taps on the tree's own delays):
+
+=================================  ===========  ========
+figure                             release 1.2  ECO 1
+=================================  ===========  ========
+func SS setup, all paths (ps)      56.7         45.9
+func SS hold, all paths (ps)       31.2         30.5
+func FF hold, all paths (ps)       10.8         10.8
+shift SS setup / hold (ps)         4474.4/31.2  4474.0/30.5
+shift FF setup / hold (ps)         4735.2/10.8  4735.0/10.8
+latest tap SS (ps)                 337.9        338.1
+tap spread SS (ps)                 5.2          5.4
+insertion SS (ps)                  554.1        554.3
+skew SS (ps)                       58.9         59.1
+=================================  ===========  ========
+
+On this reading the taps of columns 0 and 1 come up to 0.3 ps later at
+SS (top1, slice 1 and slice 6) and 0.1 ps at FF; the taps of columns 2 and
+3 are equal. Every flat session passes in both modes at SS and FF.
+
 Checks that did not pass
 ------------------------
 
@@ -165,5 +214,8 @@ Checks that did not pass
   parasitics) and could not run power and drop: the new flops were named
   without the netlist's escaped brackets, so the DEF wrote their brackets
   as bus bits. The edit stage now escapes them, and that run was stopped.
-- Cells added 446 against 245, and the taps at the west end 0.2 ps
+- Cells added 446 against 245 and nets rerouted 1,437 against 941, and
+  the taps at the west end 0.2 ps (flow) and 0.3 ps (sign-off's SPEF)
   against 0.1 ps, as above.
+- Not run: ``make signoff`` from a clean checkout through the ECO, and
+  the release run of ``agu_top_eco1``.
