@@ -377,7 +377,8 @@ review itself.
      - serious
      - The ECO routes only the nets that it changed, on M2 to M5, with
        every other net held special, and M6 to M9 are frozen layers.
-     - frozen check, the tree's nets in the DEF, the tap report
+     - frozen check (pass), ``make check-eco1-tree`` (pass), the tap
+       report (missed by 0.3 ps, top run 28)
    * - 5
      - Repairing after detailed routing would leave a hold buffer
        unrouted, and no antenna repair followed the reroute.
@@ -487,8 +488,9 @@ the patch.
        (a compare at equality).
      - minor
      - Only nets whose values mix ones and zeros are reused, and the
-       edited netlist is proved equal to the patched RTL before routing.
-     - ``make equiv-eco1``; sign-off's equivalence
+       edited netlist goes to the equivalence tool before routing.
+     - sign-off's equivalence of the routed ECO with the patched RTL
+       (pass); ``make equiv-eco1`` ended undecided (top run 28)
    * - 10
      - The bound on rerouted nets did not follow from its derivation.
      - minor
