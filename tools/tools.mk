@@ -16,6 +16,9 @@ PNR = $(LAYPNR) -no_init -no_splash -threads $(THREADS) -exit
 # right after reading the constraints
 PNR_HOOK_SDC = tools/laypnr_aim.tcl
 
+# The ECO's stages read timing by tables alone, as its sign-off does
+PNR_HOOK_ECO_SDC = tools/laypnr_aim_eco.tcl
+
 # laypnr's own repair settings, which the stages from the clock tree on
 # source through PNR_HOOK_REPAIR before their first repair
 PNR_HOOK_REPAIR = tools/laypnr_repair.tcl
