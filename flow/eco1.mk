@@ -68,9 +68,9 @@ $(ECO1)/patch.tcl: $(ECO1)/synth.v $(ECO1)/start.txt $(TOP)/final.v scripts/eco_
 	  --macro-lib $(SLICE)/agu_slice_slow.lib --tcl $@ --summary $(ECO1)/patch_summary.txt
 
 ECO1_STAGE = ECO_PATCH=$(ECO1)/patch.tcl START_SPEF_SLOW=$(START_SIGNOFF)/parasitics/SS.spef \
-  START_SPEF_FAST=$(START_SIGNOFF)/parasitics/FF.spef
+  START_SPEF_FAST=$(START_SIGNOFF)/parasitics/FF.spef PNR_HOOK_SDC=$(PNR_HOOK_ECO_SDC)
 $(eval $(call pnr_stage,$(ECO1),agu_top,flow/top,eco1_edit,$(TOP)/final.odb,$(SLICE_VIEWS) $(ECO1)/patch.tcl scripts/spef_without.py \
-  $(START_SIGNOFF)/parasitics/SS.spef flow/report_procs.tcl flow/route_procs.tcl flow/top/clock_procs.tcl \
+  $(START_SIGNOFF)/parasitics/SS.spef $(PNR_HOOK_ECO_SDC) flow/report_procs.tcl flow/route_procs.tcl flow/top/clock_procs.tcl \
   $(PNR_HOOK_REPAIR),constraints/agu_top.sdc,$(TOP_VIEWS) $(ECO1_STAGE)))
 
 edit-eco1: $(ECO1)/eco1_edit.odb
@@ -95,7 +95,7 @@ $(ECO1)/eco1_edit_blocking.txt: $(ECO1)/eco1_edit.odb scripts/eco_blocking.py
 ECO1_TOP_LAYER ?= M5
 $(eval $(call pnr_stage,$(ECO1),agu_top,flow/top,eco1_route,$(ECO1)/eco1_edit.odb,$(SLICE_VIEWS) \
   $(ECO1)/eco1_edit_blocking.txt scripts/spef_without.py scripts/eco_blocking.py flow/report_procs.tcl flow/route_procs.tcl flow/top/clock_procs.tcl \
-  scripts/tap_report.tcl $(PNR_HOOK_FINISH),constraints/agu_top.sdc,$(TOP_VIEWS) \
+  scripts/tap_report.tcl $(PNR_HOOK_FINISH) $(PNR_HOOK_ECO_SDC),constraints/agu_top.sdc,$(TOP_VIEWS) \
   ECO_NETS=$(ECO1)/eco1_edit_nets.txt ECO_BLOCKING=$(ECO1)/eco1_edit_blocking.txt ECO_TOP_LAYER=$(ECO1_TOP_LAYER) \
   ECO_START_CELLS=$(ECO1)/eco1_edit_start_cells.txt $(ECO1_STAGE)))
 

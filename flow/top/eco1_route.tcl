@@ -94,8 +94,10 @@ if {[check_antennas] != 0} {
 
 # Second round
 # The routed nets of the ECO are extracted, the rest keeps sign-off's
-# parasitics, and what the first round's placement estimates missed is
-# repaired on the ECO's own cells and nets alone, then routed again.
+# parasitics, and a setup or hold miss that the first round's placement
+# estimates hid is repaired on the ECO's own cells and nets alone, then
+# routed again.  Without a miss the round is left out, and the slew and
+# load limits are sign-off's electrical check.
 source $::env(PNR_HOOK_REPAIR)
 set start_cells [split [string trim [read [open $::env(ECO_START_CELLS)]]] \n]
 proc pins_of_nets {} {
@@ -119,43 +121,50 @@ foreach {corner variable} {slow START_SPEF_SLOW fast START_SPEF_FAST} {
   exec python3 scripts/spef_without.py $::env($variable) $list $level_dir/${stage}_start_$corner.spef >@ stdout
   read_spef -corner $corner $level_dir/${stage}_start_$corner.spef
 }
-puts "eco1: round 1 routed, setup [worst_slack -max] ps at SS, hold [worst_slack -min] ps at FF"
+set setup_round1 [worst_slack -max]
+set hold_round1 [worst_slack -min]
+puts "eco1: round 1 routed, setup $setup_round1 ps at SS, hold $hold_round1 ps at FF"
+report_check_types -max_slew -max_capacitance -violators
 
-set held {}
-foreach net [$block getNets] {
-  if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
-  if {[lsearch -sorted -exact $changed [$net getName]] < 0} {
-    $net setDoNotTouch 1
-    lappend held $net
-  }
-}
-set touched {}
-foreach name $start_cells {
-  set inst [$block findInst $name]
-  if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
-    $inst setDoNotTouch 1
-    lappend touched $inst
-  }
-}
-set before [pins_of_nets]
-write_def $level_dir/${stage}_round1.def
-repair_design
-repair_timing -setup
-unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-repair_timing -hold -hold_margin 0
-set_dont_use [get_lib_cells {*/HB*}]
-foreach net $held {
-  $net setDoNotTouch 0
-}
-foreach inst $touched {
-  $inst setDoNotTouch 0
-}
-set after [pins_of_nets]
 set again {}
-dict for {name pins} $after {
-  if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-    lappend again $name
+if {$setup_round1 < 0 || $hold_round1 < 0} {
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isDoNotTouch]} continue
+    if {[lsearch -sorted -exact $changed [$net getName]] < 0} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
   }
+  set touched {}
+  foreach name $start_cells {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend touched $inst
+    }
+  }
+  set before [pins_of_nets]
+  write_def $level_dir/${stage}_round1.def
+  repair_design
+  repair_timing -setup
+  unset_dont_use [get_lib_cells {*/HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+  repair_timing -hold -hold_margin 0
+  set_dont_use [get_lib_cells {*/HB*}]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  foreach inst $touched {
+    $inst setDoNotTouch 0
+  }
+  set after [pins_of_nets]
+  dict for {name pins} $after {
+    if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
+      lappend again $name
+    }
+  }
+} else {
+  puts "eco1: no setup or hold miss after round 1, no second round"
 }
 puts "eco1: second round changed [llength $again] nets"
 if {[llength $again]} {
