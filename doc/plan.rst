@@ -561,7 +561,9 @@ stages with a proof between them:
 6. Estimate the new nets' wires from placement, keep sign-off's parasitics
    on the rest, and repair slew, setup and hold with every start cell
    dont_touch, so that the repairs add buffers and size only new cells.
-   Legalize again with the start cells locked.
+   Timing is read by the tables alone, as sign-off's slack check reads it,
+   without the layout stages' usual allowance for crosstalk and their
+   share over the tables. Legalize again with the start cells locked.
 7. Prove the edited netlist equal to the patched RTL before any routing.
    On the edited top the prover found no relation between the registers
    and ended undecided, so sign-off's equivalence of the routed ECO stands
@@ -574,8 +576,9 @@ stages with a proof between them:
 10. Fill, connect the supplies, and write the DEF, GDS and views.
 
 A second round repeats steps 6 to 9 on the routed ECO's own extraction,
-and only if step 10 shows a setup or hold miss. The bounds below cover
-both rounds together.
+and only if the first routed round shows a setup or hold miss on that
+reading. The slew and load limits are then sign-off's electrical check.
+The bounds below cover both rounds together.
 
 Targets of the ECO
 ~~~~~~~~~~~~~~~~~~
@@ -601,10 +604,16 @@ An earlier count of the patch, before the script took inverted start nets
 and replaced ``s2_reject`` on its own net, gave G = 174 and S = 174, and
 the first bounds (289, 176 and 1,255) came from it.
 
-Two things came out of the first layouts that the plan had not foreseen.
+Three things came out of the first layouts that the plan had not foreseen.
+The layout stages read the router's paths about 200 ps worse than
+sign-off does, because their aim at sign-off adds crosstalk and a share
+over the tables that our sign-off does not count. Repair on that reading
+added 78 cells in the edit stage and 173 in a second round, against 4 and
+none on the tables alone (top runs 28 and 29).
+
 The router cannot reach a new cell's pins under M1 and M2 wires that it
 must keep, so the nets whose wires cross the new cells there are routed
-again too (about 420). And some changed nets had M6 and M7 wires in
+again too (364 in top run 29). And some changed nets had M6 and M7 wires in
 release 1.2 that the ECO's routing on M2 to M5 takes away, so the frozen
 layers are M8 and M9 with their vias, and the held tree's nets are
 compared in the DEF on their own.
