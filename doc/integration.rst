@@ -10,8 +10,13 @@ Where the figures come from
 
 Every layout figure below is from the release 1.2 run of ``runs/``: slice
 run 20 and top run 26 with the ECO's port buffers, built by the flow of
-release 1.2 and signed off whole in one ``make signoff`` run. Each table names its source, so that the
-figures can be replaced from the next run's files:
+release 1.2 and signed off whole in one ``make signoff`` run. Release 1.3
+hands off the ECO's top, which keeps release 1.2's slices, pins, outline,
+placement, grid and clock tree. Its own figures, in the section on the
+first rejected request, are from the release 1.3 run, and the clock,
+power and port figures below hold for it as they stand: its taps move by
+0.3 ps at most and its power by 0.1 mW. Each table names its source, so
+that the figures can be replaced from the next run's files:
 
 - tap report: ``build/agu_top/finish_taps.txt``
 - flat timing: ``build/agu_top/flat/<mode>_<corner>.txt`` and
@@ -60,11 +65,14 @@ as 0, so a driver can tell the releases apart by a rejected request.
 The change is an ECO of the top alone. The slices, their views and the
 top's ports, pins, outline and clock taps are those of release 1.2, and the
 top's new logic sits in the spine at the west end, beside the register
-port. The views of the hand-off come from the ECO's top.
+port. The views of the hand-off come from the ECO's top. On its sign-off
+(release 1.3 run) setup is met by 31.4 ps at SS and hold by 10.9 ps at FF;
+ERROR_INFO's own registers keep 145.2 ps of setup at SS and 23.3 ps of
+hold at FF.
 
 .. image:: images/agu_top_eco1_west.png
    :width: 600
-   :alt: the west end of the spine with the ECO's 446 added cells marked
+   :alt: the west end of the spine with the ECO's 199 added cells marked
 
 Clock
 -----

@@ -1,5 +1,5 @@
-Release 1.3 (in progress)
-=========================
+Release 1.3
+===========
 
 Release 1.3 adds ERROR_INFO (register address 6), which holds the first
 rejected request's descriptor, level, layer and kind and the cause of its
@@ -8,33 +8,40 @@ as ECO 1 on the routed top of release 1.2, whose RTL and scripts stay as
 they were, so that make still rebuilds release 1.2 byte for byte. The
 change is the patch in ``eco/``, which make applies to a copy in the build
 folder, and two layout stages on release 1.2's finished top (design plan,
-ECO 1). It is not released: no tag ``v1.3`` was made.
+ECO 1). The hand-off takes the ECO's top, ``agu_top_eco1``, with release
+1.2's slices. The tag is ``v1.3``.
 
 What its sign-off shows
 -----------------------
 
-The figures are from top run 28 on the release 1.2 build, and the whole
-run of the sign-off command on ``agu_top_eco1`` that followed it:
+The figures are from one ``make signoff`` run from a clean checkout of
+ed8ef86 and the release run of the sign-off command on the ECO's top
+(release 1.3 record):
 
-- 29 checks pass: lock, design, bench, coverage, mutants, gate
-  simulation, equivalence and RTL checks against the patched RTL,
-  crossings, the frozen check against release 1.2's DEF, placement,
-  routing, grid, power (320.8 mW), drop (1.91%), DRC, LVS, every timing
-  check and the levels check.
-- Setup is met by 32.8 ps at SS and hold by 10.9 ps at FF, against
-  34.3 ps and 10.3 ps for release 1.2 on the same sign-off.
-- It fails on two of its own bounds, cells added (446 against 245) and
-  nets rerouted (1,437 against 941), and on the record check, since
-  ``runs/signoff.csv`` had no row for the new configuration.
+- The slice gives SIGNOFF PASS (28 checks) and release 1.2's top SIGNOFF
+  PASS (29), on layouts byte for byte those of release 1.2.
+- The ECO's top gives SIGNOFF PASS (30 checks, 31 in its release
+  run). Equivalence and the RTL check compare it with the patched RTL,
+  and the bench, coverage and mutants run on the patched copy.
+- The frozen check against release 1.2's DEF passes: ports, pins, pin
+  order, outline, placement, the clock tree but for the added and
+  removed flops, and M8 and M9. 199 cells are added (bound 245), 85
+  removed (85), none resized or moved, and 890 nets rerouted (941).
+- Setup is met by 31.4 ps at SS and hold by 10.9 ps at FF, against
+  34.3 ps and 10.3 ps for release 1.2 on the same sign-off. Power is
+  320.7 mW and the drop 1.78 / 1.91% at SS, as in release 1.2.
 
-The held H-tree's nets are equal in the DEF. The taps of columns 0 and 1
-move by up to 0.3 ps on sign-off's SPEF and 0.2 ps on the flow's
-extraction, against the plan's 0.1 ps. Flat timing on sign-off's SPEF of
-the ECO passes in both modes at SS and FF. Each open item stands in ``signoff/pending`` with its figure and
-cause.
+The held H-tree's nets are equal in the DEF. The taps of top1, slice 1
+and slice 6 come 0.3 ps later on sign-off's SPEF, against the plan's
+0.1 ps; that figure stays open in ``signoff/pending`` with its cause.
+Flat timing on sign-off's SPEF of the ECO passes in both modes at SS and
+FF.
 
-Not run: ``make signoff`` from a clean checkout through the ECO, and
-``signoff run --release`` on ``agu_top_eco1``.
+The ECO's stages read timing by the tables alone, as sign-off's slack
+check does. The layout stages' usual aim at sign-off, with crosstalk and a
+share over the tables, read the router's paths about 200 ps worse, and a
+first ECO that repaired on that reading added 446 cells (top runs 28 and
+29).
 
 
 Release 1.2

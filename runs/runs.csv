@@ -71,3 +71,4 @@ top_28c,ECO 1 with the access nets kept for the router to move,route,-79.0,,3.4,
 top_28,ECO 1 final: 446 cells added; sign-off of agu_top_eco1,signoff,32.8,0.0,10.9,,0,5239,SIGNOFF FAIL (29 passed): goals cells_added 446/245 and nets_rerouted 1437/941; record row missing; flat flow setup +43.8 hold +10.9; taps up to 0.2 ps earlier
 top_29,ECO 1 with its stages reading timing by tables alone; no second round,route,33.5,0.0,8.3,,0,,cells added 199 (bound 245); nets rerouted 890 (941); sign-off --only: setup +31.4 SS hold +10.9 FF; taps +0.3 ps on sign-off's SPEF
 top_29a,top_29 with M5 blocked under the held M6 runs while routing,route,33.5,,8.3,,2253 lines,,scratch try; taps up to 0.6 ps earlier on the flow's extraction; not kept
+release_1_3,make signoff from a clean checkout of ed8ef86 with ECO 1; release run of agu_top_eco1,signoff,31.4,0.0,10.9,,0,5212,all three SIGNOFF PASS (28/29/30); release run 31 passed; own checks pass; taps +0.3 ps open

@@ -35,6 +35,21 @@ agu_top,setup_slack_ns,0.034294
 agu_top,synth_cells,16813
 agu_top,timed_endpoints,45968
 agu_top,wire_length_um,325539
-agu_top_eco1,hold_slack_ns,0.010855
+agu_top_eco1,bench_first_read_cycles,11
+agu_top_eco1,bench_misaligned_sectors_per_kcycle,1000
+agu_top_eco1,bench_request_window_cycles,64
+agu_top_eco1,bench_sectors_per_kcycle,1000
+agu_top_eco1,bench_two_macro_sectors_per_kcycle,928
+agu_top_eco1,cell_area_um2,5212.35
+agu_top_eco1,core_area_um2,213401
+agu_top_eco1,die_area_um2,215355
+agu_top_eco1,excepted_endpoints,1124
+agu_top_eco1,exceptions,11
+agu_top_eco1,hold_slack_ns,0.010852
+agu_top_eco1,max_delays_ns,37.727
 agu_top_eco1,period_ns,0.909
-agu_top_eco1,setup_slack_ns,0.032789
+agu_top_eco1,power_mw,320.75
+agu_top_eco1,setup_slack_ns,0.03137
+agu_top_eco1,synth_cells,16857
+agu_top_eco1,timed_endpoints,46184
+agu_top_eco1,wire_length_um,330648
