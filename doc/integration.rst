@@ -35,7 +35,8 @@ What the cluster must provide
 -----------------------------
 
 - ``clk`` at the northeast corner pin, 1.1 GHz, and ``cfg_clk`` on the west
-  edge, 200 MHz at most, with no phase relation between them.
+  edge, 200 MHz at most, with no phase relation between them. ``cfg_clk``
+  may stop while no register access is pending.
 - ``rst_n`` as the cluster's reset. It must also clear the memory system's
   returns to this unit, because a slice forgets every read outstanding at a
   core reset and has no way to tell a late return from a new one. A return
@@ -57,10 +58,10 @@ specification, First rejected request). A driver that sees
 ``STATUS.request_error`` reads ERROR_INFO to learn the first rejected
 request's descriptor, level, layer and kind, and the cause (1 descriptor not
 committed, 2 level, 3 layer, 4 copy not inside the level, 5 footprint
-outside it), and then writes 1 to ``STATUS[8]``, which clears both. Later
-rejections are not recorded until that clear, so a driver that wants every
-rejection clears at once after each read. In release 1.2 address 6 reads
-as 0, so a driver can tell the releases apart by a rejected request.
+outside it), and then writes 1 to ``STATUS[8]``, which clears both.
+ERROR_INFO holds the first rejection after each clear. A rejection between
+the read and the clear is lost with the clear. In release 1.2 address 6
+reads as 0, so a driver can tell the releases apart by a rejected request.
 
 The change is an ECO of the top alone. The slices, their views and the
 top's ports, pins, outline and clock taps are those of release 1.2, and the
@@ -590,9 +591,12 @@ chains of slice N, ``scan_in[8]`` and ``scan_out[8]`` the top's ``clk``
 chain, and ``scan_in[9]`` and ``scan_out[9]`` its ``cfg_clk`` chain. The
 reset synchronizers are outside the chains, and their outputs follow the
 reset pins while ``scan_en`` is high, so hold both resets high while
-shifting. The kit's scan flop has only an inverted output, so a chain may
-invert its data. The project's scan shift simulation traces the polarity of
-every chain from the netlist.
+shifting. A shift loads every register, the register port's request and
+acknowledge flops on the ``cfg_clk`` chain among them, so a register port
+reset and a core reset must follow a shift before the unit is used, the core
+reset ending no earlier than the register port reset. The kit's scan flop
+has only an inverted output, so a chain may invert its data. The project's
+scan shift simulation traces the polarity of every chain from the netlist.
 
 Hand-off views
 --------------

@@ -223,6 +223,7 @@ Status
 
 ``slice_error[s]`` is set when slice ``s`` takes a return with its error bit
 set, or a ring record whose line address does not match the line it belongs to.
+It is set at the second ``clk`` edge after the edge of the return's transfer.
 ``request_error`` is set by a rejected request. The error bits are cleared by
 writing 1 to them, and by a core reset. ``committed[d]`` is 1 while descriptor
 ``d`` holds a committed surface.
@@ -307,8 +308,11 @@ These cases meet on the register:
 
 ERROR_INFO's flops, and the router's copies of a request's bits 18:0 and
 its separate checks, are scan flops in the top's ``clk`` chains. A shift
-replaces their contents, as it does every register's, so a core reset must
-follow a shift before the unit is used. The reset clears ERROR_INFO. The
+replaces their contents, as it does every register's, so a register port
+reset and a core reset must follow a shift before the unit is used, with
+the core reset ending no earlier than the register port reset. A core reset
+alone would let the port perform the access that the shift left in its
+flops. The reset clears ERROR_INFO. The
 router's copies keep no reset, because they are read only while their
 stage's valid bit, which the reset clears, is set.
 
@@ -326,7 +330,8 @@ in any order and after any delay. The tag is ``{entry[5:0], k[1:0]}``, where
 A slice reads every needed sector of a line once while the line is tracked.
 A line stays tracked from its first use until the last sector of its last use
 in the slice has been read out of its macro, and a later use of a line that is
-still tracked shares it without a second read. A tag is never reused before
+still tracked shares it without a second read. A sector is read out of its
+macro at most eight sectors before it is emitted. A tag is never reused before
 its return. Which entry a line gets is free.
 
 ``retN_ready`` is high except while the slice is in reset, so returns are never
@@ -380,7 +385,8 @@ Register port reset (``cfg_rst_n``)
 A reset of ``cfg_clk`` alone abandons the register port's handshake.
 ``reg_ack`` is low while it is asserted. An access that the core has already
 taken is finished by the core and its result stays (a commit completes), but
-it is not acknowledged. After the reset the port takes a new access only once
+it is not acknowledged. One that the core has not yet taken is dropped, so an
+access that the reset interrupts may or may not take effect. After the reset the port takes a new access only once
 the core shows that it has finished the old one, so ``reg_ack`` always belongs
 to the access that was requested. An access requested in the first cycle after
 the reset ends is delayed, never lost. Requests, reads, returns and sectors are
@@ -438,15 +444,15 @@ of 24,000 cells.
   sectors are all needed, with every output ready, while the memory round trip
   (from a read's transfer to its return's transfer) stays under
   ``4 * TRACKED_LINES`` cycles.
-- When a stream uses only two macros (a level one row high, or a column 16
-  bytes wide), each of those macros is written and read on every other sector.
-  A slice then emits at least 750 sectors per 1000 cycles while the memory
-  round trip stays under ``2 * TRACKED_LINES`` cycles. Such lines carry two
-  sectors each, so the entries, not the macros, bound the rate at longer round
-  trips, to about ``2 * 64 / (R + 10)`` sectors per cycle. On a level one row
-  high the router bounds it first. It deals one strip per cycle, and such a
-  strip holds four sectors, so each of the eight slices gets at most 500
-  sectors per 1000 cycles.
+- When a stream uses only two macros (a level one row high, or a column 16 bytes
+  wide), each of those macros is written and read on every other sector. A
+  slice then emits at least 750 sectors per 1000 cycles while the memory round
+  trip stays under ``2 * TRACKED_LINES`` cycles. Such lines carry two sectors
+  each, so the entries, not the macros, bound the rate at longer round trips
+  R, to about ``2 * (TRACKED_LINES + 4) / (R + 10)`` sectors per cycle. On a
+  level one row high the router bounds it first. It deals one strip per cycle,
+  and such a strip holds four sectors, so each of the eight slices gets at
+  most 500 sectors per 1000 cycles.
 - The router takes one request per cycle while each request is one strip and
   the slices accept every strip. From an idle unit, 64 such requests offered
   back to back are all taken within 72 cycles.
@@ -463,7 +469,9 @@ The slice is hardened once and placed eight times. Its ports are those of
 ``rd_*``, ``ret_*``, ``sec_*``, ``err`` and ``scan_*``. Slice ``s``'s
 ``ring_out`` drives slice ``(s + 1) mod 8``'s ``ring_in``. The ``rd``, ``ret``
 and ``sec`` ports of slice ``N`` are the top's ``rdN``, ``retN`` and ``secN``.
-``err`` is high for one cycle for each error return or mismatched ring record.
+``err`` pulses once for each error return or mismatched ring record. Pulses
+that meet wait in a count of at most three, so a long run of meetings gives
+fewer pulses than events, but never none.
 
 Strip word (``strip_data``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~
