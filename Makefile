@@ -48,10 +48,12 @@ SYNTH_DONT_USE = $(DONT_USE) SDF*
 
 # Content stamps: a stage runs again when the contents of its inputs, or the
 # settings named in the stamp, change; dates alone don't count.
+# Sub-makes that run side by side may stamp the same stage, so each writes
+# its own temporary file.
 define stamp
 	@mkdir -p $(@D)
-	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(strip $(1))'; } | sha256sum > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$@: inputs changed"; fi
+	@new=$@.new.$$$$; { sha256sum $(sort $(filter-out FORCE,$^)); echo '$(strip $(1))'; } | sha256sum > $$new; \
+	if cmp -s $$new $@; then rm -f $$new; else mv -f $$new $@; echo "$@: inputs changed"; fi
 endef
 
 SIGNOFF_SDC_DIR = /opt/signoff
