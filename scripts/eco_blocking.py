@@ -1,9 +1,12 @@
 #!/usr/bin/env python3
 """Nets whose wires on the low layers cover the cells that an ECO added, moved
 or resized, on M1 and M2, so
-that the router can reach those cells' pins once the nets are routed again."""
+that the router can reach those cells' pins once the nets are routed again.
+With --keepout, the boxes of the low-layer wires of the named nets instead,
+in um, where an ECO's new cells must not be placed."""
 
 import argparse
+import fnmatch
 import re
 from collections import defaultdict
 
@@ -85,23 +88,45 @@ def routed_nets(path):
         yield name, boxes
 
 
-def main():
-    parser = argparse.ArgumentParser()
-    parser.add_argument("--start", required=True, help="DEF of the start layout")
-    parser.add_argument("--def", dest="def_path", required=True, help="DEF after the edits")
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--skip", required=True, help="nets already to be routed, one a line")
-    parser.add_argument("--out", required=True)
-    parser.add_argument("--margin", type=float, default=0.0, help="um around each new cell")
-    args = parser.parse_args()
-
-    units = 1000
-    with open(args.def_path) as handle:
+def def_units(path):
+    with open(path) as handle:
         for line in handle:
             match = re.match(r"UNITS DISTANCE MICRONS (\d+)", line)
             if match:
-                units = int(match.group(1))
-                break
+                return int(match.group(1))
+    return 1000
+
+
+def keepout(args):
+    units = def_units(args.def_path)
+    count = 0
+    with open(args.out, "w") as handle:
+        for name, boxes in routed_nets(args.def_path):
+            if not any(fnmatch.fnmatchcase(name, pattern) for pattern in args.keepout):
+                continue
+            count += 1
+            for layer, x0, y0, x1, y1 in boxes:
+                handle.write(f"{name} {layer} {x0 / units:.4f} {y0 / units:.4f} {x1 / units:.4f} {y1 / units:.4f}\n")
+    print(f"eco_blocking: low-layer wires of {count} nets kept free of new cells")
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--start", help="DEF of the start layout")
+    parser.add_argument("--def", dest="def_path", required=True, help="DEF after the edits, or the start with --keepout")
+    parser.add_argument("--lef", nargs="+")
+    parser.add_argument("--skip", help="nets already to be routed, one a line")
+    parser.add_argument("--out", required=True)
+    parser.add_argument("--margin", type=float, default=0.0, help="um around each new cell")
+    parser.add_argument("--keepout", nargs="+", help="name patterns of the nets whose wires to write")
+    args = parser.parse_args()
+    if args.keepout:
+        keepout(args)
+        return
+    if not (args.start and args.lef and args.skip):
+        parser.error("--start, --lef and --skip are needed")
+
+    units = def_units(args.def_path)
     size = sizes(args.lef, units)
     before = components(args.start)
     after = components(args.def_path)

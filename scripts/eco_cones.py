@@ -322,6 +322,97 @@ def mixed(value):
 
 
 # ---------------------------------------------------------------- the patch
+def cell_kind(cell):
+    match = re.match(r"([A-Z]+[0-9]*)x", cell)
+    return match.group(1) if match else cell
+
+
+def through_buffers(netlist, net):
+    while True:
+        driver = netlist.driver.get(net)
+        if not driver or driver[0] not in netlist.insts or netlist.is_register(driver[0]) or netlist.is_macro(driver[0]):
+            return net
+        if cell_kind(netlist.insts[driver[0]][0]) not in ("BUF", "HB1", "HB2", "HB3", "HB4"):
+            return net
+        net = netlist.insts[driver[0]][1][data_pins(netlist, driver[0])[0]]
+
+
+def frontier_nets(new, start, new_values, start_values, entry, removed_registers):
+    """Start nets where a changed pin's cone first differs from the new
+    netlist's, each with the new net whose function it must take.  Below a
+    gate that matches, every input is followed; where an input cannot be
+    made equal so, the gate's own output net is the one to change.  None
+    where the pin cannot be reached so."""
+    memo = {}
+
+    # A net of a gate or of a removed register can take new logic.
+    def rewirable(net):
+        driver = start.driver.get(net)
+        return (driver and driver[0] in start.insts and not start.is_macro(driver[0])
+                and (not start.is_register(driver[0]) or driver[0] in removed_registers)
+                and all(name in start.insts for name, pin in start.loads.get(net, [])))
+
+    def descend(new_net, start_net):
+        key = (new_net, start_net)
+        if key in memo:
+            return memo[key]
+        memo[key] = None
+        if new_values.of(new_net) == start_values.of(start_net):
+            memo[key] = {}
+            return memo[key]
+        new_net = through_buffers(new, new_net)
+        start_net = through_buffers(start, start_net)
+        new_driver = new.driver.get(new_net)
+        start_driver = start.driver.get(start_net)
+        gates = all(driver and driver[0] in netlist.insts and not netlist.is_register(driver[0])
+                    and not netlist.is_macro(driver[0])
+                    for netlist, driver in ((new, new_driver), (start, start_driver)))
+        if gates and cell_kind(new.insts[new_driver[0]][0]) == cell_kind(start.insts[start_driver[0]][0]) \
+                and new_driver[1] == start_driver[1]:
+            new_pins = new.insts[new_driver[0]][1]
+            start_pins = start.insts[start_driver[0]][1]
+            below = {}
+            for pin in data_pins(new, new_driver[0]):
+                found = descend(new_pins[pin], start_pins[pin])
+                if found is None or not merge_nets(new_values, below, found):
+                    below = None
+                    break
+            if below is not None:
+                memo[key] = below
+                return below
+        if rewirable(start_net):
+            memo[key] = {start_net: new_net}
+        return memo[key]
+
+    return descend(entry[2], entry[3])
+
+
+def merge_nets(new_values, into, found):
+    for start_net, new_net in found.items():
+        if start_net in into and new_values.of(into[start_net]) != new_values.of(new_net):
+            return False
+        into[start_net] = new_net
+    return True
+
+
+def fan_in(netlist, nets):
+    """Every net in the combinational fan-in of the given nets, themselves
+    included."""
+    seen = set()
+    work = list(nets)
+    while work:
+        net = work.pop()
+        if net in seen:
+            continue
+        seen.add(net)
+        driver = netlist.driver.get(net)
+        if not driver or driver[0] not in netlist.insts or netlist.is_register(driver[0]) \
+                or netlist.is_macro(driver[0]):
+            continue
+        work.extend(netlist.insts[driver[0]][1][pin] for pin in data_pins(netlist, driver[0]))
+    return seen
+
+
 def data_pins(netlist, name):
     cell, pins = netlist.insts[name]
     info = netlist.cells[cell]
@@ -347,6 +438,8 @@ def main():
     parser.add_argument("--tcl", required=True, help="edits, as Tcl calls to the ECO stage's procedures")
     parser.add_argument("--summary", required=True)
     parser.add_argument("--seed", type=int, default=1)
+    parser.add_argument("--rewire", action="store_true",
+                        help="give the start's nets of changed function the new logic, where the cones match above them")
     parser.add_argument("--inserted", nargs="*", default=["scan_*"],
                         help="ports and block pins that the layout adds or rewires, not compared")
     args = parser.parse_args()
@@ -447,6 +540,52 @@ def main():
                 break
     remaining = [entry for entry in changed if id(entry) not in resolved]
 
+    # With --rewire, the cones of the changed pins are followed down both
+    # netlists while their gates match (buffers of the start skipped), to the
+    # nets where the function first differs, and those start nets take a
+    # copy of the new logic for all their loads, so that the gates above
+    # them stay.  Random simulation then checks every register pin and
+    # output.  A pin whose nets clash with another's, or whose nets change a
+    # pin that should keep its function, takes its own copied cone, and the
+    # check is made again.
+    rewired = {}
+    if args.rewire and remaining:
+        routes = {id(entry): frontier_nets(new, start, new_values, start_values, entry, set(removed_registers))
+                  for entry in remaining}
+        kept = [entry for entry in remaining if routes[id(entry)] is not None]
+        while kept:
+            rewired = {}
+            clashing = [entry for entry in kept if not merge_nets(new_values, rewired, routes[id(entry)])]
+            if clashing:
+                kept = [entry for entry in kept if entry not in clashing]
+                continue
+            trial = Signatures(start, seeds, functions)
+            for start_net, new_net in rewired.items():
+                trial.values[start_net] = new_values.of(new_net)
+            for entry in remaining:
+                if entry not in kept:
+                    trial.values[entry[3]] = new_values.of(entry[2])
+            differing = []
+            for name in sorted(new_registers & start_registers):
+                for pin in data_pins(new, name):
+                    new_net = new.insts[name][1].get(pin)
+                    start_net = start.insts[name][1].get(pin)
+                    if new_net is not None and start_net is not None and trial.of(start_net) != new_values.of(new_net):
+                        differing.append(start_net)
+            for bit, kind in new.ports.items():
+                if kind == "output" and not inserted(bit) and trial.of(bit) != new_values.of(bit):
+                    differing.append(bit)
+            if not differing:
+                break
+            reached = fan_in(start, differing)
+            bad = {net for net in rewired if net in reached}
+            kept = [entry for entry in kept if not bad & set(routes[id(entry)])] if bad else []
+            rewired = {}
+        if not kept:
+            rewired = {}
+        remaining = [entry for entry in remaining if entry not in kept]
+        print(f"eco_cones: {len(kept)} of the changed pins kept by rewiring {len(rewired)} start nets")
+
     lines = []
     copied = {}
     inverters = 0
@@ -517,6 +656,13 @@ def main():
     for name, pin, new_net, start_net in remaining:
         lines.append(f"eco_connect {{{name}}} {pin} {{{net_for(new_net)}}}")
         old_nets.append(start_net)
+    moved_loads = {}
+    for start_net, new_net in sorted(rewired.items()):
+        target = net_for(new_net)
+        moved_loads[start_net] = list(start.loads.get(start_net, []))
+        for name, pin in moved_loads[start_net]:
+            lines.append(f"eco_connect {{{name}}} {pin} {{{target}}}")
+        old_nets.append(start_net)
     replaced_outputs = {}
     for name, candidate in substitutes.items():
         source = net_for(candidate)
@@ -544,6 +690,8 @@ def main():
     loads = {net: list(items) for net, items in start.loads.items()}
     for name, pin, new_net, start_net in remaining:
         loads[start_net] = [item for item in loads.get(start_net, []) if item != (name, pin)]
+    for start_net in moved_loads:
+        loads[start_net] = []
     for name in removed_registers:
         for pin, net in start.insts[name][1].items():
             if start.pin_direction(start.insts[name][0], pin) == "input":
@@ -589,6 +737,9 @@ def main():
         handle.write(f"gates_swept {len(swept)}\n")
         handle.write(f"pins_changed {len(changed)}\n")
         handle.write(f"pins_kept_by_replacement {len(changed) - len(remaining)}\n")
+        handle.write(f"nets_rewired {len(rewired)}\n")
+        for start_net, new_net in sorted(rewired.items()):
+            handle.write(f"rewired {start_net} to the logic of {new_net}, {len(moved_loads[start_net])} loads\n")
         for name, candidate in substitutes.items():
             handle.write(f"replaced {name} by the logic of {candidate}\n")
         for unit, count in sorted(units.items()):

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
-"""Copy of the released sources with an ECO's patch applied, and the design
-file of the ECO's sign-off, which names the copy."""
+"""Copy of the released sources with an ECO's patches applied in order, and
+the design file of the ECO's sign-off, which names the copy."""
 
 import argparse
 import json
@@ -14,7 +14,7 @@ SOURCES = ["rtl", "sim", "tb", "model", "tests/cases", "designs/agu_top.json"]
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch", nargs="+", required=True, help="patches, applied in this order")
     parser.add_argument("--out", required=True, help="folder of the copy, under the build folder")
     parser.add_argument("--design", required=True, help="design file to write for the copy")
     args = parser.parse_args()
@@ -30,13 +30,14 @@ def main():
         else:
             shutil.copy2(source, target)
 
-    # The patch must apply exactly, with no fuzz and no offset.
-    result = subprocess.run(["patch", "-p1", "-F0", "--no-backup-if-mismatch", "-d", str(out), "-i",
-                             str(Path(args.patch).resolve())], capture_output=True, text=True)
-    print(result.stdout, end="")
-    if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
-        print(result.stderr, end="", file=sys.stderr)
-        sys.exit(f"eco_sources: {args.patch} does not apply exactly")
+    # Each patch must apply exactly, with no fuzz and no offset.
+    for patch in args.patch:
+        result = subprocess.run(["patch", "-p1", "-F0", "--no-backup-if-mismatch", "-d", str(out), "-i",
+                                 str(Path(patch).resolve())], capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0 or "offset" in result.stdout or "fuzz" in result.stdout:
+            print(result.stderr, end="", file=sys.stderr)
+            sys.exit(f"eco_sources: {patch} does not apply exactly")
 
     # Paths in a design file count from the project's root.
     design = json.loads((out / "designs/agu_top.json").read_text())
