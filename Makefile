@@ -462,5 +462,6 @@ check-floorplan-bad:
 	  && echo "check_floorplan failed the bad slice on all three faults"
 
 include flow/eco1.mk
+include flow/eco2.mk
 include flow/ci.mk
 include flow/project.mk

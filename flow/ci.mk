@@ -2,7 +2,7 @@
 
 .PHONY: ci ci-flow-faults equiv-slice equiv-fault early-slice early-top \
         scan-sim scan-sim-fault xcheck xcheck-fault ci-model ci-function ci-function-slice ci-function-top \
-        ci-function-eco1
+        ci-function-eco2
 
 # The gate runs at the end of placement at both levels.
 $(SLICE)/place.sig $(TOP)/place.sig: flow/checks.tcl
@@ -140,30 +140,32 @@ early-top: $(TOP)/synth.v $(SLICE_VIEWS)
 CI = $(BUILD)/ci
 CI_STEPS = ci-model ci-function place-slice equiv-slice early-slice early-top \
   check-slice check-floorplan-bad
-# Mutants run on the ECO's patched RTL alone, which holds release 1.2's RTL
-# with the change: the top's mutants reach into the slices too, and one
-# such run takes 10 to 27 minutes, more than CI can spend twice.  Release
-# 1.2's RTL is locked, and its own mutants were judged in its release run.
+# Mutants run on the last ECO's patched RTL alone, which holds release
+# 1.2's RTL with both changes: the top's mutants reach into the slices too,
+# and one such run takes 10 to 27 minutes, more than CI can spend twice.
+# The RTL of release 1.2 and of ECO 1 is frozen, and their mutants were
+# judged in their release runs; ECO 2's bench holds ECO 1's runs, so CI
+# runs the function checks of release 1.2's top and of ECO 2's.
 # Coverage runs from RTL freeze on.
 CI_SLICE_CHECKS ?= lock,design,bench,coverage
 CI_TOP_CHECKS ?= lock,design,bench,coverage
-CI_ECO1_CHECKS ?= lock,design,bench,coverage,mutants
+CI_ECO2_CHECKS ?= lock,design,bench,coverage,mutants
 
-ci-model: $(ECO1_DESIGN)
+ci-model: $(ECO2_DESIGN)
 	python3 model/test_agu_model.py
-	python3 $(ECO1_SRC)/model/test_agu_model.py
+	python3 $(ECO2_SRC)/model/test_agu_model.py
 
 # The three configurations' function checks side by side, each with its
 # own log; the step fails if any of them fails.
-ci-function: $(ECO1_DESIGN)
+ci-function: $(ECO2_DESIGN)
 	@mkdir -p $(CI); status=0; pids=""; \
-	for config in slice top eco1; do \
+	for config in slice top eco2; do \
 	  $(MAKE) --no-print-directory ci-function-$$config > $(CI)/ci-function-$$config.log 2>&1 & pids="$$pids $$!"; \
 	done; \
 	for pid in $$pids; do \
 	  wait $$pid || status=1; \
 	done; \
-	for config in slice top eco1; do \
+	for config in slice top eco2; do \
 	  echo "ci-function-$$config: $$(tail -n 1 $(CI)/ci-function-$$config.log)"; \
 	done; \
 	exit $$status
@@ -174,8 +176,8 @@ ci-function-slice:
 ci-function-top:
 	signoff run signoff/agu_top.toml --only $(CI_TOP_CHECKS) --out $(EARLY)/ci_top_function -j 4
 
-ci-function-eco1: $(ECO1_DESIGN)
-	signoff run signoff/agu_top_eco1.toml --only $(CI_ECO1_CHECKS) --out $(EARLY)/ci_eco1_function -j 4
+ci-function-eco2: $(ECO2_DESIGN)
+	signoff run signoff/agu_top_eco2.toml --only $(CI_ECO2_CHECKS) --out $(EARLY)/ci_eco2_function -j 4
 
 ci:
 	@mkdir -p $(CI)
