@@ -497,3 +497,86 @@ the patch.
      - Derived again from the cells allowed, the swept cells and the
        shared nets.
      - frozen figures of agu_top_eco1
+
+ECO 2 review
+------------
+
+One reviewer read the requirements, the plan with its ECO 2 section and
+the specification's register port, commit, reset and ordering sections,
+without the RTL, and worked cases through them at ``cfg_clk`` periods of
+5 and 40 ns. The plan it read had the armed level but not yet the pending
+level.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - 1
+     - The port sees armed up to two ``cfg_clk`` cycles late. After a
+       short core reset it raised a request on the armed of before the
+       reset while the core had already armed again, so the core took the
+       access; the port then saw the reset, lowered the request, and raised
+       it again, and the core performed the same access a second time.
+     - serious
+     - The port shows the core a second level, pending, and the core holds
+       an access as done until it sees pending low, not the request. A
+       request lowered and raised while the core holds the access is not
+       taken again, and the port completes it from done. The reviewer's
+       access number was not needed.
+     - bench run reg_reset: core resets swept over every ``clk`` cycle of
+       an access, at 5 and 37 ns
+   * - 2
+     - After a ``cfg_clk`` reset the port could take an access on the
+       synchronizer's reset values of busy and done.
+     - none
+     - Not a fault of the design: the port waits two cycles after its
+       reset before it takes an access, so the synchronizer has refilled.
+       The plan now says so.
+     - bench run cfg_reset: an access in the first cycle after the reset
+   * - 3
+     - After a scan shift, a core reset that ends before the register port
+       reset lets the port perform the access that the shift left in its
+       flops.
+     - moderate
+     - The specification and the integration notes require both resets
+       after a shift, the core reset ending no earlier than the register
+       port reset.
+     - document change only
+   * - 4
+     - The two-period rule for a read needs the core's read data to stay
+       through the reset until the port has taken it.
+     - moderate
+     - The read data register has no reset, and the core performs nothing
+       after a reset until the port's request has been low. The plan now
+       says so.
+     - bench run reg_reset: reads of STATUS with a reset swept over the
+       acknowledge
+   * - 5
+     - "The fourth or fifth edge" does not tell a testbench which outcome
+       to expect, and the plan did not say at which edge the request
+       rises.
+     - minor
+     - The specification gives the outcome by window: performed again if
+       ``rst_n`` falls before the fourth edge, not if it falls two
+       ``cfg_clk`` periods after the fifth, either in between. The request
+       rises at the edge that takes the access.
+     - bench run reg_reset
+   * - 6
+     - ECO 1's plan says four new flops move a leaf's load by at most a
+       fifth, which is false for its small leaves.
+     - minor
+     - The sentence now gives the leaves' sizes and the load they take.
+     - document change only
+   * - 7
+     - ECO 2's rerouted-net bound counted removed registers where ECO 1's
+       counts only swept gates, and the Clocking section still listed only
+       request, busy and done as crossings.
+     - minor
+     - The bound follows ECO 1's rule, and the Clocking section lists the
+       crossings and register count after ECO 2.
+     - frozen figures of agu_top_eco2

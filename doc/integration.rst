@@ -134,13 +134,15 @@ high while shifting.
    it are forgotten, so the cluster's core reset must also clear the memory
    system's returns to this unit. While it is asserted ``req_ready``, every
    ``rdN_valid``, ``secN_valid`` and ``retN_ready`` is low, from the cycle
-   in which ``rst_n`` falls. A register access that the core had taken but
-   not finished is performed again after the reset, on the zeroed staging
-   descriptor; one that it had finished but not yet acknowledged (a window
-   of about three ``cfg_clk`` cycles) is acknowledged with its effect
-   cleared. For 16 ``clk`` cycles after the reset the core takes no
-   register access (this assumes ``cfg_clk`` at 200 MHz or slower). The
-   first request after a reset is rejected, as no descriptor is committed.
+   in which ``rst_n`` falls. Every register access gets one ``reg_ack``. One
+   that the core had not finished is performed again after the reset, on
+   the zeroed staging descriptor (a commit whose ``req_ready`` had not come
+   back sets ``commit_error``). One that it had finished two ``cfg_clk``
+   periods or more before the reset is acknowledged with its effect
+   cleared, and is not performed again. After the reset the core takes a
+   register access only once it has seen the port's request low, so this
+   holds at any ``cfg_clk`` rate. The first request after a reset is
+   rejected, as no descriptor is committed.
    The pin's wire is bounded, not timed, with no hold check: two ``clk``
    periods from the top's pin (1818 ps in ``func``), one for the wire to
    the farthest slice and one that each slice bounds from its own pin.

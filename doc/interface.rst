@@ -176,10 +176,10 @@ The register port runs on ``cfg_clk``. An access starts when ``reg_req`` is
 high and the port is idle, and ends with ``reg_ack`` high for exactly one
 cycle. The host holds ``reg_req``, ``reg_we``, ``reg_addr`` and ``reg_wdata``
 until that cycle, and ``reg_rdata`` is valid in it (zero after a write). The
-host may raise ``reg_req`` again in the next cycle. The port copies the access
-into the ``clk`` domain, where the registers are, and the acknowledge comes
-back across the crossing, so an access takes about 8 ``cfg_clk`` cycles, and a
-commit longer.
+host may raise ``reg_req`` again in the next cycle, or keep it high there for
+its next access. The port copies the access into the ``clk`` domain, where the
+registers are, and the acknowledge comes back across the crossing, so an
+access takes about 6 to 8 ``cfg_clk`` cycles at 200 MHz, and a commit longer.
 
 ======  ==========  =======  ====================================================
 addr    name        access   fields
@@ -296,10 +296,10 @@ These cases meet on the register:
   rejected, and a request taken in the first cycle after the reset ends is
   rejected as uncommitted, so ERROR_INFO then holds it with cause 1. A read
   requested in the first ``cfg_clk`` cycle after the reset ends is performed
-  after the core's 16-cycle wait and returns the register as it stands then.
-  An access that the core had taken but not finished when the reset
-  asserted is performed again after that wait, so a clearing write
-  interrupted so clears what was captured in the meantime.
+  once the core takes it, and returns the register as it stands then. A
+  clearing write that the core had not finished when the reset asserted is
+  performed again after the reset (Core reset), so it clears what was
+  captured in the meantime.
 - A ``cfg_clk`` reset alone leaves ERROR_INFO as it is. A read requested in
   the first cycle after that reset ends returns the held record, unless the
   core had taken a clearing write before the reset. The core finishes that
@@ -365,19 +365,38 @@ A core reset clears the staging and active descriptors (all uncommitted), the
 level tables, the status bits, the dealing count, and every request, strip,
 record, tracked line and sector in flight. Sectors in flight are lost, and
 reads issued before it are forgotten. While it is asserted ``req_ready``,
-every ``rdN_valid``, ``secN_valid`` and ``retN_ready`` is low. An access of the
-register port that the core had taken but not finished when the reset
-asserted is performed again from its start after the reset ends, with the
-staging descriptor as the reset left it (zero). A commit interrupted so is
-therefore repeated on a zero descriptor, sets ``commit_error`` and leaves that
-descriptor uncommitted. An access that the core had finished, but whose
-acknowledge had not yet reached ``reg_ack``, is acknowledged and its effect is
-cleared by the reset. This window is about three ``cfg_clk`` cycles. After a
-core reset the core takes no access for 16 ``clk`` cycles, so that the port's
-request for an access already finished has fallen before the core looks at it
-again. That wait assumes ``cfg_clk`` no faster than its 200 MHz. A request in
-the first cycle after the reset ends is taken if ``req_ready`` is high. It is rejected, because no descriptor is
-committed then.
+every ``rdN_valid``, ``secN_valid`` and ``retN_ready`` is low. A request in
+the first cycle after the reset ends is taken if ``req_ready`` is high. It is
+rejected, because no descriptor is committed then.
+
+A register access still gets exactly one ``reg_ack``. Whether it takes effect
+depends on how far the core had come with it when ``rst_n`` fell:
+
+- An access that the core had not finished is performed from its start after
+  the reset ends, with the staging descriptor as the reset left it (zero). A
+  commit interrupted so is therefore repeated on a zero descriptor, sets
+  ``commit_error`` and leaves that descriptor uncommitted.
+- An access that the core had finished two ``cfg_clk`` periods or more
+  before ``rst_n`` fell is acknowledged, and its effect is cleared by the
+  reset. It is not performed again, and a read returns the value it read
+  before the reset.
+- An access finished less than two ``cfg_clk`` periods before ``rst_n`` fell
+  takes either outcome.
+
+Seen from the host, a read or a write is performed again if ``rst_n`` falls
+before the fourth ``clk`` rising edge after the ``cfg_clk`` edge at which the
+port takes ``reg_req``, and is not if ``rst_n`` falls two ``cfg_clk`` periods
+or more after the fifth. A commit is finished in the cycle in which
+``req_ready`` rises at the end of its walk. It is run again if ``rst_n``
+falls before that cycle, and is not if ``rst_n`` falls two ``cfg_clk``
+periods or more after it. These hold also when one core reset follows
+another closely.
+
+After a core reset the core takes no access until it has seen the port's
+request low, and the port lowers the request of an access that it still
+owes and raises it again. An access requested while the core is in reset,
+or in the first ``cfg_clk`` cycle after it ends, therefore waits and is
+performed once, at any ratio of the two clocks.
 
 Register port reset (``cfg_rst_n``)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

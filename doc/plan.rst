@@ -361,8 +361,9 @@ into pieces of at most 4 um reads 324.7 ps, near the flow's figure
 (top run 27). Both readings lie within the 350 ps share.
 
 ``cfg_clk`` enters on the west edge and clocks only the register port's
-``cfg_clk`` side (77 registers). The two clocks are asynchronous. The only
-crossings are the register port's request, ``busy`` and ``done`` levels,
+``cfg_clk`` side (80 registers after ECO 2). The two clocks are
+asynchronous. The only crossings are the register port's request and
+pending levels into ``clk`` and its ``busy``, ``done`` and armed levels back,
 each through a two-stage synchronizer, and the fields that those levels
 qualify.
 
@@ -537,7 +538,8 @@ that of column 0) whose flop lies nearest to it, at most four new flops on
 a leaf, and is stitched into that flop's ``clk`` chain right after it, with
 its scan enable, so that both hops share the leaf and need no hold cell.
 The core side has 7 leaves of 2 to 18 flops, and the router 34 of 3 to 26,
-so four more on a leaf moves its load by at most a fifth. A leaf that
+so four more on a leaf add a fifth to the largest leaves' load and double
+or triple that of the smallest. A leaf that
 would still pass the clock slew limit, or move its arrival by more than
 2 ps, at SS on the flow's extraction, gets one new leaf buffer from its
 parent net for the new flops.
@@ -623,3 +625,126 @@ bench, equivalence compares the ECO's layout with the patched RTL, and the
 project's own checks (scan shift through every chain, the four-state
 check, flat timing with the taps, the targets and the floorplan check) run
 on the ECO's top as on the release's.
+
+
+ECO 2: the register port after a core reset
+-------------------------------------------
+
+Two faults of the register port's crossing showed only when the core reset
+(``rst_n``) came alone during a register access. Release 1.4 mends them as
+a second scripted ECO, on the routed top of release 1.3, whose RTL and
+scripts, ECO 1's included, stay frozen. The slices are release 1.2's.
+
+The faults
+~~~~~~~~~~
+
+The host may hold ``reg_req`` through the acknowledge cycle. The
+``cfg_clk`` side took the next access as soon as it saw the core's busy
+and done levels low, which in normal operation they are not at that edge.
+A core reset clears both at once, so the port could take the access that
+it was acknowledging as a new one, and answer the host's next access with
+its acknowledge and data.
+
+After a core reset the core waited 16 ``clk`` cycles and then took the
+synchronized request. The ``cfg_clk`` side keeps the request of an access
+whose done it saw before the reset until it has completed that access,
+which takes up to about three ``cfg_clk`` cycles. Below about 200 MHz the
+wait ended first, so the core performed a finished access a second time:
+a commit ran again on the zeroed staging descriptor.
+
+The change
+~~~~~~~~~~
+
+The ``cfg_clk`` side takes no access in the acknowledge cycle. It keeps the
+access it owes in a register of its own (pending), set when it takes an
+access and cleared when it completes it, and drives the request level from
+pending only while it sees the core armed. Armed is a third level from the
+core, which a core reset clears and which rises once the core, after its
+synchronizers have refilled, has seen the request low. So after a core
+reset the port lowers the request of an access that it still owes, and
+raises it again once the core is armed. The core takes a request only while
+armed, and only when it sees both the request and pending high.
+
+An access whose done the ``cfg_clk`` side saw before the reset is completed
+from that done, and its request and pending fall, before the core can be
+armed. An access that the core had not finished is performed once after
+the reset. No count or clock ratio enters the decision. The ``cfg_clk``
+side waits two cycles after its own reset before it takes an access, as
+before, so that busy, done and armed have passed their synchronizer.
+
+The port sees armed up to two ``cfg_clk`` cycles late, so after a short core
+reset it may raise a request on the armed of before the reset, see the reset
+next and lower the request, and raise it once more. To keep the core from
+taking that access twice, the core holds an access as done until it sees
+pending low, not the request: a request lowered and raised again while the
+core holds the access is not taken again, and the port still sees done and
+completes. With done held so, an access finished two ``cfg_clk`` periods
+before a core reset is always seen done by the port, which gives the
+specification's rule, also when two resets come close together.
+
+The core's read data register has no reset, and after a reset the core
+performs nothing until the port's request has been low, so a read that the
+port completes from a done seen before the reset takes the data read
+before it. The 16-cycle wait goes, and two flops of settling take its place.
+
+The cost is nine flops (pending, the request level, armed, two of armed's
+synchronizer, two of pending's synchronizer into ``clk`` and two of
+settling) for five removed (the old request register and the four-bit wait
+count), and a few gates. Armed crosses to ``cfg_clk`` through the two-flop
+synchronizer that already carries busy and done, widened by one bit, and
+pending crosses to ``clk`` through a synchronizer of its own.
+
+Frozen and changed
+~~~~~~~~~~~~~~~~~~
+
+What ECO 1 keeps, ECO 2 keeps against release 1.3: ports, pin shapes and
+order, outline, the place of every start cell but those swept, the clock
+tree but for the flops added or removed, M8 and M9 with their vias, the
+held H-tree's nets equal in the DEF and the tap report within 0.1 ps of
+release 1.3's on the same extraction. The new ``cfg_clk`` flops join a
+``cfg_clk`` leaf and chain, and the new ``clk`` flops a leaf of the core
+side's tree, each after the nearest flop of its own unit.
+
+The round is ECO 1's, with one step added to the copy of cones. Most of
+the pins that change (the enables of the 74 access registers on both
+sides) change only because ``take`` changes. Copying their cones would
+copy 143 gates and sweep 213. Instead the script follows each changed
+pin's cone down both netlists while the gates match, skipping the start's
+buffers, to the nets where the function first differs, and gives those
+start nets the new logic: each such net's loads move to a copy of the new
+net's cone, and the gates above it stay. Random simulation then checks
+every register pin and output against the patched netlist. A pin whose
+nets clash with another pin's, or whose nets would change a pin that must
+keep its function, takes its own copied cone instead, and the check is
+made again. On ECO 2, 109 of the 112 changed pins are kept so, by five
+start nets. ECO 1 keeps the script's earlier behaviour, since the step is
+asked for by an option that only ECO 2's make file gives. A flop of a unit
+that the patch adds whole (pending's synchronizer) takes the leaf and
+chain of the unit around it.
+
+The new cells are legalized with keep-outs over the start's M1 and M2
+wires within 20 um of them, so that no net must be routed again only for
+the router to reach a new cell's pins. ECO 1 routed 364 nets again for that
+reason. A first layout of ECO 2 without the keep-outs routed 157 so, among
+them a gated clock net of the level table, whose new wire moved its leaves'
+arrival by about 5 ps and took hold at FF from 10.9 to 5.3 ps (top run 30).
+
+Targets of the ECO
+~~~~~~~~~~~~~~~~~~
+
+The ECO's sign-off configuration, ``agu_top_eco2``, takes the top's limits
+unchanged (the locked ``agu_top_eco2.limits.toml`` equals the top's) and
+adds bounds on the frozen figures against release 1.3, set from the patch
+before the sign-off run by ECO 1's rules. The patch gives five start nets
+new logic, copies G = 36 cells (35 gates and one inverter), adds F = 9
+flops, sweeps S = 22 gates and removes the 5 old registers:
+
+- cells added at most 1.25 (F + G) + 2 = 58
+- cells removed at most S + 5 = 27
+- cells resized 0, and cells moved 0
+- nets rerouted at most 3 x 58 + 2 S + 40 = 258
+
+Its bench, coverage and mutants run on the copy with both patches, whose
+bench holds ECO 1's runs and the new ones, equivalence compares the ECO's
+layout with that RTL, and the project's own checks run on its top as on
+the other two.
