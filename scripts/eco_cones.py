@@ -656,10 +656,12 @@ def main():
     for name, pin, new_net, start_net in remaining:
         lines.append(f"eco_connect {{{name}}} {pin} {{{net_for(new_net)}}}")
         old_nets.append(start_net)
+    # A scan input stays on its net: the chain is joined again around a
+    # removed flop, and new flops are stitched, by the ECO stage.
     moved_loads = {}
     for start_net, new_net in sorted(rewired.items()):
         target = net_for(new_net)
-        moved_loads[start_net] = list(start.loads.get(start_net, []))
+        moved_loads[start_net] = [(name, pin) for name, pin in start.loads.get(start_net, []) if pin not in ("SI", "SE")]
         for name, pin in moved_loads[start_net]:
             lines.append(f"eco_connect {{{name}}} {pin} {{{target}}}")
         old_nets.append(start_net)
@@ -690,8 +692,8 @@ def main():
     loads = {net: list(items) for net, items in start.loads.items()}
     for name, pin, new_net, start_net in remaining:
         loads[start_net] = [item for item in loads.get(start_net, []) if item != (name, pin)]
-    for start_net in moved_loads:
-        loads[start_net] = []
+    for start_net, moved in moved_loads.items():
+        loads[start_net] = [item for item in loads.get(start_net, []) if item not in moved]
     for name in removed_registers:
         for pin, net in start.insts[name][1].items():
             if start.pin_direction(start.insts[name][0], pin) == "input":
