@@ -72,3 +72,8 @@ top_28,ECO 1 final: 446 cells added; sign-off of agu_top_eco1,signoff,32.8,0.0,1
 top_29,ECO 1 with its stages reading timing by tables alone; no second round,route,33.5,0.0,8.3,,0,,cells added 199 (bound 245); nets rerouted 890 (941); sign-off --only: setup +31.4 SS hold +10.9 FF; taps +0.3 ps on sign-off's SPEF
 top_29a,top_29 with M5 blocked under the held M6 runs while routing,route,33.5,,8.3,,2253 lines,,scratch try; taps up to 0.6 ps earlier on the flow's extraction; not kept
 release_1_3,make signoff from a clean checkout of ed8ef86 with ECO 1; release run of agu_top_eco1,signoff,31.4,0.0,10.9,,0,5212,all three SIGNOFF PASS (28/29/30); release run 31 passed; own checks pass; taps +0.3 ps open
+top_30a,ECO 2 with the armed level; changed cones rewired (36 cells),route,33.2,0.0,10.9,,,,sign-off --only: cells added 36 (45); removed 24 (24); nets rerouted 220 (223)
+top_30b,ECO 2 with the pending level after the review,route,30.7,0.0,5.3,,,,nets rerouted 272 over 258; a level-table clock net routed again for access took hold at FF to +5.3 ps
+top_30c,top_30b with keep-outs over clock nets' M1 and M2,route,31.8,0.0,10.9,,,,nets rerouted 260 over 258; 148 access nets; no clock net among them
+top_30d,top_30b with keep-outs over every net's M1 and M2 near the new cells,route,30.8,0.0,10.2,,,,nets rerouted 125 (258); no access net; scan chain 9 looped (scan shift failed)
+top_30,ECO 2 final: scan inputs left out of the rewiring,route,30.6,0.0,10.3,,0,,cells added 47 (58); removed 27 (27); nets rerouted 125 (258); scan shift passes; equiv and crossings pass
