@@ -10,11 +10,12 @@ Where the figures come from
 
 Every layout figure below is from the release 1.2 run of ``runs/``: slice
 run 20 and top run 26 with the ECO's port buffers, built by the flow of
-release 1.2 and signed off whole in one ``make signoff`` run. Release 1.3
-hands off the ECO's top, which keeps release 1.2's slices, pins, outline,
-placement, grid and clock tree. Its own figures, in the section on the
-first rejected request, are from the release 1.3 run, and the clock,
-power and port figures below hold for it as they stand: its taps move by
+release 1.2 and signed off whole in one ``make signoff`` run. Release 1.4
+hands off the top after two ECOs (``agu_top_eco2``), which keeps release
+1.2's slices, pins, outline, placement, grid and clock tree. The ECOs' own
+figures, in the sections on the first rejected request and the register
+port, are from the release 1.3 and 1.4 runs, and the clock, power and port
+figures below hold for the handed-off top as they stand: its taps move by
 0.3 ps at most and its power by 0.1 mW. Each table names its source, so
 that the figures can be replaced from the next run's files:
 
@@ -66,14 +67,37 @@ reads as 0, so a driver can tell the releases apart by a rejected request.
 The change is an ECO of the top alone. The slices, their views and the
 top's ports, pins, outline and clock taps are those of release 1.2, and the
 top's new logic sits in the spine at the west end, beside the register
-port. The views of the hand-off come from the ECO's top. On its sign-off
-(release 1.3 run) setup is met by 31.4 ps at SS and hold by 10.9 ps at FF;
-ERROR_INFO's own registers keep 145.2 ps of setup at SS and 23.3 ps of
-hold at FF.
+port. On its sign-off (release 1.3 run) setup is met by 31.4 ps at SS and
+hold by 10.9 ps at FF; ERROR_INFO's own registers keep 145.2 ps of setup at
+SS and 23.3 ps of hold at FF.
 
 .. image:: images/agu_top_eco1_west.png
    :width: 600
    :alt: the west end of the spine with the ECO's 199 added cells marked
+
+Register port after a core reset (release 1.4)
+----------------------------------------------
+
+Release 1.4 changes how the register port behaves when ``rst_n`` comes
+alone during a register access (Interface specification, Core reset).
+Every access gets exactly one ``reg_ack``. An access that the core had
+finished two ``cfg_clk`` periods or more before ``rst_n`` fell is
+acknowledged with its effect cleared, and one that it had not finished is
+performed once after the reset, at any ``cfg_clk`` rate. A host may keep
+``reg_req`` high from the acknowledge cycle into its next access. In
+releases 1.2 and 1.3 a host that held ``reg_req`` through the acknowledge
+cycle could see a second ``reg_ack`` after a core reset, answering its next
+access, and below about 200 MHz a finished commit could run a second time.
+
+The change is a second ECO of the top alone, on release 1.3's top. The
+slices, the top's ports, pins, outline, clock taps and all but 47 of its
+cells are release 1.3's, and the new cells sit at the west end of the
+spine beside the register port. The views of the hand-off come from this
+top (``agu_top_eco2``).
+
+.. image:: images/agu_top_eco2_west.png
+   :width: 600
+   :alt: the west end of the spine with ECO 2's 47 added cells marked
 
 Clock
 -----
@@ -86,7 +110,7 @@ balanced levels to twelve taps, one at each slice's clock pin and four for
 the top's own trees. ``clk`` runs at 909 ps in mode ``func`` and at 10 ns in
 mode ``shift``. ``cfg_clk`` enters on the west edge (M4, y = 172.572 um),
 at 5 ns in ``func`` and 10 ns in ``shift``, and clocks only the register
-port's 77 ``cfg_clk`` registers.
+port's 80 ``cfg_clk`` registers.
 
 What the cluster sees of ``clk`` behind the pin (release 1.2 run), read on
 sign-off's SPEF of both levels unless the row says otherwise:

@@ -53,3 +53,21 @@ agu_top_eco1,setup_slack_ns,0.03137
 agu_top_eco1,synth_cells,16857
 agu_top_eco1,timed_endpoints,46184
 agu_top_eco1,wire_length_um,330648
+agu_top_eco2,bench_first_read_cycles,11
+agu_top_eco2,bench_misaligned_sectors_per_kcycle,1000
+agu_top_eco2,bench_request_window_cycles,64
+agu_top_eco2,bench_sectors_per_kcycle,1000
+agu_top_eco2,bench_two_macro_sectors_per_kcycle,928
+agu_top_eco2,cell_area_um2,5214.86
+agu_top_eco2,core_area_um2,213401
+agu_top_eco2,die_area_um2,215355
+agu_top_eco2,excepted_endpoints,1140
+agu_top_eco2,exceptions,11
+agu_top_eco2,hold_slack_ns,0.010319
+agu_top_eco2,max_delays_ns,37.727
+agu_top_eco2,period_ns,0.909
+agu_top_eco2,power_mw,320.758
+agu_top_eco2,setup_slack_ns,0.03064
+agu_top_eco2,synth_cells,16935
+agu_top_eco2,timed_endpoints,46200
+agu_top_eco2,wire_length_um,332033
