@@ -1,3 +1,64 @@
+Release 1.4
+===========
+
+Release 1.4 mends the register port's crossing when the core reset comes
+alone during a register access (Interface specification, Core reset).
+Every access now gets exactly one ``reg_ack``; an access that the core had
+finished two ``cfg_clk`` periods or more before ``rst_n`` fell is
+acknowledged with its effect cleared, and one that it had not finished is
+performed once after the reset, at any ``cfg_clk`` rate. Before, a host that
+held ``reg_req`` through the acknowledge cycle could get a second
+``reg_ack`` for its next access, and below about 200 MHz a finished commit
+could run again. The change is ECO 2 on the routed top of release 1.3,
+whose RTL and scripts, ECO 1's included, stay as they were, so make still
+rebuilds releases 1.2 and 1.3 byte for byte (design plan, ECO 2). The
+hand-off takes ECO 2's top, ``agu_top_eco2``, with release 1.2's slices.
+The tag is ``v1.4``.
+
+The documents also say more exactly what ``err`` pulses, when
+``slice_error`` is set, how far ahead of its emission a sector leaves its
+macro, what a register port reset does to an access the core has not
+taken, the two-macro rate's constant, which resets must follow a scan
+shift, and that ``cfg_clk`` may stop while no access is pending.
+
+What its sign-off shows
+-----------------------
+
+The figures are from a clean checkout of f881929 built in one folder
+(release 1.4 record):
+
+- ECO 2's top gives SIGNOFF PASS in the release run of the sign-off command
+  (31 checks). Equivalence and the RTL check compare it with the RTL of
+  both patches, and the bench, coverage and mutants run on that copy.
+- The frozen check against release 1.3's DEF passes: 47 cells added
+  (bound 58), 27 removed (27), none resized or moved, and 125 nets
+  rerouted (258).
+- Setup is met by 30.6 ps at SS and hold by 10.3 ps at FF, against
+  31.4 ps and 10.9 ps for release 1.3, on the same port paths. Power is
+  320.76 mW and the drop 1.78 / 1.91% at SS, as in release 1.3.
+- The slice gives SIGNOFF PASS (28 checks).
+- Release 1.2's and 1.3's tops, byte for byte those of release 1.3, pass
+  every check but the design-rule check, which was not run again (29 and
+  30 checks). Their GDS files are those whose design-rule check passed in
+  release 1.3.
+
+The project's own checks pass on sign-off's SPEF of ECO 2's top: flat
+timing in both modes at SS and FF (setup +45.9 ps, hold +10.8 ps at FF,
+insertion 557.2 ps, skew 62.0 ps, taps 5.4 ps apart), the cut-tree
+reading, the targets (hold cells 2.6%, no SLVT), the floorplan check, the
+scan shift through every chain and the four-state check. All twelve taps
+read as in release 1.3, so ECO 2 moves none of them.
+
+Open items
+----------
+
+The taps of top1, slice 1 and slice 6 still come 0.3 ps later after ECO 1
+than in release 1.2 on sign-off's SPEF, against the plan's 0.1 ps
+(``signoff/pending``, top run 29). The design-rule check of release 1.2's
+and 1.3's tops was not repeated in this release, and the sign-off
+command's release run was made on ECO 2's top alone.
+
+
 Release 1.3
 ===========
 
