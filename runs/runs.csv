@@ -77,3 +77,4 @@ top_30b,ECO 2 with the pending level after the review,route,30.7,0.0,5.3,,,,nets
 top_30c,top_30b with keep-outs over clock nets' M1 and M2,route,31.8,0.0,10.9,,,,nets rerouted 260 over 258; 148 access nets; no clock net among them
 top_30d,top_30b with keep-outs over every net's M1 and M2 near the new cells,route,30.8,0.0,10.2,,,,nets rerouted 125 (258); no access net; scan chain 9 looped (scan shift failed)
 top_30,ECO 2 final: scan inputs left out of the rewiring,route,30.6,0.0,10.3,,0,,cells added 47 (58); removed 27 (27); nets rerouted 125 (258); scan shift passes; equiv and crossings pass
+release_1_4,clean checkout of f881929: layouts; slice whole run; ECO 2 record and release runs; released tops without drc,signoff,30.6,0.0,10.3,,0,5215,agu_slice PASS 28; agu_top_eco2 release PASS 31; agu_top 29 and agu_top_eco1 30 passed (drc not run); own checks pass on all tops
